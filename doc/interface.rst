@@ -1,7 +1,7 @@
 Malkoha-BCG interface specification
 ===================================
 
-This is what the cluster and its tile show at their ports and registers, in enough detail to build a testbench from. Times are in cycles of the port's clock. Every synchronous reset is active low.
+This is what the cluster and its tile show at their ports and registers, in enough detail to build a testbench from. Times are in cycles of the port's clock. Every synchronous reset is active low. The cluster's logic enters and leaves a core reset three cycles after ``rst_n`` falls or rises, through its reset pipeline; outputs said below to hold "from the reset on" hold from then. The solver's state becomes final only when every tile has halted and no chain token is in flight.
 
 Cluster ports
 -------------
@@ -168,7 +168,7 @@ A cluster that sees a request (response 0) with hop count 0 performs it and send
      - STATUS
      - read
      - 0
-     - [2:0] state (0 idle, 1 busy, 2 converged, 3 breakdown, 4 error, 5 limit), [3] core ready, [4] unload busy, [31:16] iterations
+     - [2:0] state (0 idle, 1 busy, 2 converged, 3 breakdown, 4 error, 5 limit), [3] core ready, [4] stream busy (an unload runs or a load packet is partly received), [31:16] iterations
    * - 0x03
      - WSTATUS
      - read
@@ -200,7 +200,7 @@ A cluster that sees a request (response 0) with hop count 0 performs it and send
      - 0
      - tile 0's issue cycles of the last iteration (sweeps A, B and C, first to last multiply-add issue, summed)
 
-A crossing write is held in the ring domain and crossed by request and acknowledge. The core side performs it and acknowledges DONE, or acknowledges REFUSED without performing it when the core is in reset, or when the write is START, UNLOAD or a setting while a solve or an unload runs. WSTATUS reports what the acknowledgement said, so a write takes effect exactly once when it reads done and never when it reads refused. TOL2, MAXITER, HEADS and MISSING are core registers and return to their reset values on a core reset.
+A crossing write is held in the ring domain and crossed by request and acknowledge. The core side performs it and acknowledges DONE, or acknowledges REFUSED without performing it when the core is in reset, or when the write is START, UNLOAD or a setting while a solve runs or the stream is busy. WSTATUS reports what the acknowledgement said, so a write takes effect exactly once when it reads done and never when it reads refused. TOL2, MAXITER, HEADS and MISSING are core registers and return to their reset values on a core reset.
 
 Reads are answered from ring-domain copies of the core's registers, refreshed continuously through a held-data crossing; during a core reset the copies stay readable and STATUS shows core ready = 0. A ring reset alone clears the ring node and its crossings and leaves a running solve alone.
 
@@ -298,7 +298,7 @@ Every tile output comes from a register and every input goes into one.
      - ``status_busy``, ``status_issue_cycles``
      - out
      - 1, 16
-     - microcode running; issue cycles of the last iteration
+     - microcode running or a lap of an issued allreduce unfinished; issue cycles of the last iteration
    * - load
      - ``load_valid``, ``load_target``, ``load_addr``, ``load_part``, ``load_data``
      - in
@@ -320,7 +320,7 @@ Every tile output comes from a register and every input goes into one.
    * - 1 to 3
      - vector memory 0 to 2, word ``load_addr``
    * - 4
-     - microcode entries ``load_addr[4:0]`` ([31:0]) and the next one ([63:32])
+     - microcode entries ``load_addr[4:0]`` ([31:0]) and the next one ([63:32]); an entry past 31 is dropped
    * - 5
      - read request: vector memory ``load_part`` (0 to 2), word ``load_addr``; the word returns on ``unload_data`` with ``unload_valid`` a fixed number of cycles later
 
@@ -398,7 +398,7 @@ Requests that meet
      - the word is written; the read data keeps its previous value
    * - a ring write to a setting while a solve runs
      - refused; the solve keeps the setting it started with
-   * - START while a solve or an unload runs
+   * - START while a solve runs, an unload runs or a load packet is partly received
      - refused
    * - a load packet while a solve or an unload runs
      - held by ``s_axis_tready`` low until the cluster is idle

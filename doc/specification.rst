@@ -205,7 +205,7 @@ Scalar unit
 The scalar unit sees every allreduce on the column-0 link between tiles 7 and 0, where exactly two tokens pass whatever the head placement, the second being the global sum. It keeps rho_old = alpha = omega = 1.0, a flag omega_zero, and an iteration count, all set at START. Any sum that is a NaN or an infinity stops the solve with ERROR. Otherwise:
 
 #. After INIT, if (b, b) is zero, it broadcasts ZERO: the tiles write x = 0 and the status is converged. This is the answer for any initial guess, since A x = 0 has only x = 0 for a nonsingular A.
-#. CHECK: rho is tested against ``mul(mul(tol2, r0r0), bb)`` as ``le(mul(rho, rho), bound)``. By the Cauchy-Schwarz inequality every converged residual passes, so this test can only add a confirming sweep, never stop a solve on its own. If it passes, or omega_zero is set, the unit broadcasts CONFIRM and receives (r, r). The solve has converged if ``le(rr, mul(tol2, bb))``; otherwise a zero rho or omega_zero ends it with BREAKDOWN, and else it goes on.
+#. CHECK: rho is tested against ``mul(mul(tol2, r0r0), bb)`` as ``le(mul(rho, rho), bound)``. By the Cauchy-Schwarz inequality every converged residual passes, so this test can only add a confirming sweep, never stop a solve on its own. If it passes, or omega_zero is set, or rho is zero, the unit broadcasts CONFIRM and receives (r, r). (A zero rho passes the test anyway when TOL2 is not negative; the explicit rule keeps a negative or NaN TOL2 from reaching a division by zero.) The solve has converged if ``le(rr, mul(tol2, bb))``; otherwise a zero rho or omega_zero ends it with BREAKDOWN, and else it goes on.
 #. If the iteration count has reached MAXITER, the solve ends with LIMIT. Otherwise beta = ``mul(div(rho, rho_old), div(alpha, omega))`` is broadcast and the count rises.
 #. A zero (r0, v) ends the solve with BREAKDOWN; else alpha = ``div(rho, rv)`` is broadcast.
 #. A zero (t, t) gives omega = +0; else omega = ``div(ts, tt)``. omega_zero is set when omega is zero, which also covers a zero (t, s) and a flushed quotient. omega is broadcast.
