@@ -1,0 +1,160 @@
+# Cluster floorplan: eight tiles as hard macros in two rows, each with its
+# four SRAMs in the tile's notch, channels between them for the top's cells.
+#   NETLIST   synthesized cluster netlist (tiles as black boxes)
+#   OUT_DIR   build/cluster, for floorplan.odb, floorplan.def and the plan files
+#   TILE_LEF  the tile's abstract with the L's obstructions (default
+#             build/tile/tile.lef beside OUT_DIR); tile.plan is read beside
+#             OUT_DIR too
+#   RTL_DIR   RTL sources, for the design units' instance names (default rtl)
+#   THREADS   at most 8
+
+source [file dirname [info script]]/setup.tcl
+
+set netlist [require_env NETLIST]
+set out_dir [require_env OUT_DIR]
+set tile_dir [file dirname $out_dir]/tile
+set tile_lef $tile_dir/tile.lef
+if {[info exists ::env(TILE_LEF)] && [file exists $::env(TILE_LEF)]} {
+  set tile_lef $::env(TILE_LEF)
+}
+set rtl_dir rtl
+if {[info exists ::env(RTL_DIR)]} {
+  set rtl_dir $::env(RTL_DIR)
+}
+file mkdir $out_dir
+
+read_lef $tile_lef
+read_verilog $netlist
+link_design bcg_cluster
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Units that get regions, each grown from its registers through the gates
+# ahead of them
+set units [find_units bcg_cluster $rtl_dir]
+set seeds [dict create]
+dict for {module list} $units {
+  foreach {path cells} $list {
+    dict set seeds $path $cells
+  }
+}
+set grown [grow_groups $seeds]
+set region_cells [dict create scalar {} stream {} ring {}]
+foreach {module name} {scalar_unit scalar stream_unit stream ring_node ring} {
+  if {![dict exists $units $module]} {
+    error "no instance of $module in the netlist"
+  }
+  foreach {path cells} [dict get $units $module] {
+    dict lappend region_cells $name {*}[dict get $grown $path]
+  }
+}
+set units_file $out_dir/units.plan
+set channel [open $units_file w]
+dict for {name cells} $region_cells {
+  set area 0.0
+  foreach inst $cells {
+    set area [expr {$area + [scan_area $inst]}]
+  }
+  puts $channel "unit $name $area"
+}
+close $channel
+
+set plan_file $out_dir/cluster.plan
+exec python3 $flow_dir/cluster_plan.py --tile-plan $tile_dir/tile.plan --units $units_file --out $plan_file
+set plan [read_plan $plan_file]
+lassign [lindex [dict get $plan die] 0] die_x0 die_y0 die_x1 die_y1
+puts "cluster $die_x1 x $die_y1 um"
+
+initialize_floorplan -die_area [list $die_x0 $die_y0 $die_x1 $die_y1] \
+  -core_area [list $die_x0 $die_y0 $die_x1 $die_y1] -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Tiles in the serpentine, all in R0
+set tile_of [dict create]
+foreach row [dict get $plan tile] {
+  lassign $row index column tile_row x y
+  dict set tile_of $index [list $x $y]
+}
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bcg_tile"} {
+    continue
+  }
+  if {![regexp {([0-9]+)$} [$inst getName] -> index] || ![dict exists $tile_of $index]} {
+    error "tile instance [$inst getName] has no place in the serpentine"
+  }
+  lassign [dict get $tile_of $index] x y
+  $inst setOrient R0
+  $inst setLocation [microns $x] [microns $y]
+  $inst setPlacementStatus FIRM
+  dict set tiles $inst $index
+}
+if {[dict size $tiles] != 8} {
+  error "found [dict size $tiles] tiles, not 8"
+}
+
+# SRAMs in their tile's notch. The tile and slot come from the tile port that
+# drives the SRAM's address.
+set slots [dict create]
+foreach row [dict get $plan sram] {
+  lassign $row index slot master orient x y
+  dict set slots $index,$slot [list $orient $x $y]
+}
+set placed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram7_64x256"} {
+    set address_pin addr_in\[0\]
+  } elseif {$master eq "fakeregfile_64x64"} {
+    set address_pin raddr_in\[0\]
+  } else {
+    continue
+  }
+  set net [[$inst findITerm $address_pin] getNet]
+  set slot ""
+  foreach iterm [$net getITerms] {
+    if {[dict exists $tiles [$iterm getInst]]} {
+      regexp {^(coef|vec[0-2])_} [[$iterm getMTerm] getName] -> slot
+      set index [dict get $tiles [$iterm getInst]]
+    }
+  }
+  if {$slot eq ""} {
+    error "[$inst getName]: no tile port drives $address_pin"
+  }
+  lassign [dict get $slots $index,$slot] orient x y
+  $inst setOrient $orient
+  $inst setLocation [microns $x] [microns $y]
+  $inst setPlacementStatus FIRM
+  incr placed
+}
+if {$placed != 32} {
+  error "placed $placed SRAMs, not 32"
+}
+
+# Rows stay clear of the tiles' whole boxes, notches included. Channels are
+# 10 um wide, so their rows keep most of it.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 0.5 -halo_width_y 0.54
+
+# Scalar and stream units in the central channel, ring node in the south middle
+set boxes [dict create]
+foreach row [dict get $plan region] {
+  dict lappend boxes [lindex $row 0] [lrange $row 1 4]
+}
+dict for {name box_list} $boxes {
+  create_fence $name INCLUSIVE $box_list [dict get $region_cells $name]
+}
+
+source $flow_dir/pdn_cluster.tcl
+check_run power_grid
+
+# Pins on their edges
+foreach row [dict get $plan pins] {
+  set edge [lindex $row 0]
+  set begin [lindex $row 1]
+  set end [lindex $row 2]
+  set_io_pin_constraint -pin_names [get_ports [lrange $row 3 end]] -region $edge:$begin-$end
+}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
+
+save_stage $out_dir floorplan
