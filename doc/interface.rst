@@ -206,6 +206,11 @@ Reads are answered from ring-domain copies of the core's registers, refreshed co
 
 When the node takes a START write, STATUS reads busy at once, and until both its acknowledgement and a copy made after it have arrived. A read right behind a START therefore never returns the previous solve's result. A refused START ends the busy reading with its acknowledgement.
 
+Settings the host must keep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+HEADS must name exactly one head in every row and column ring of the chip, and MISSING must mark both ends of a link alike (a side is missing exactly when the tile across it is absent). The cluster does not check either; other settings leave the solve undefined, and the reference model refuses them. TOL2 is meant to be a non-negative number.
+
 Tile ports
 ----------
 

@@ -211,6 +211,8 @@ The scalar unit sees every allreduce on the column-0 link between tiles 7 and 0,
 #. A zero (t, t) gives omega = +0; else omega = ``div(ts, tt)``. omega_zero is set when omega is zero, which also covers a zero (t, s) and a flushed quotient. omega is broadcast.
 #. rho_old takes rho, the next rho arrives, and CHECK follows.
 
+A zero of either sign counts as zero in these tests. When (b, b) is zero the unit broadcasts ZERO as soon as that sum arrives, so (r0, r0) is not examined; sums that arrive after a final broadcast are ignored.
+
 So the divider never sees a zero divisor: rho and rho_old are nonzero when beta is formed, omega is nonzero there, and (r0, v) and (t, t) are tested first. A zero omega always leads to the confirming sweep, and a failed confirmation after it is a breakdown, before beta would divide by omega.
 
 The tile
