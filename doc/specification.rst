@@ -231,9 +231,10 @@ Pp, S, X, X2, P and R below are the vector updates of the sweeps, and chain(g) i
 * A, 72 slots: Pp0 Pp1 Pp2 Pp3 chain0 Pp4 chain1 Pp5 chain2 Pp6 chain3 Pp7 chain4 chain5 chain6 chain7.
 * B, 88 slots: S0 X0 S1 X1 chain0 S2 X2 chain1 ... S7 X7 chain6 chain7.
 * C, 32 slots: for each group, X2 P R and the (r0, r) slot.
-* INIT, 72 slots; CONFIRM, 8 slots; ZERO_X, 32 word writes.
+* INIT, 80 slots: for each group, a slot that moves b into the accumulators (as fma(+-0, +0, b) with the sign of b, which is exact), the seven terms with negated products, (b, b), and (r, r), whose read of r also writes r0. The extra slot is needed because the centre term and b would otherwise need two coefficient words in one slot.
+* CONFIRM, 8 slots; ZERO_X, 8 slots of word writes.
 
-Every slot keeps both lanes busy, and the updates run two or more groups ahead of the stencil terms that need them, which gives the halo values 24 to 60 cycles to arrive. The issue cycles of an iteration are therefore 4 x (72 + 88 + 32) = 768 with two lanes. A sweep stalls when a halo value has not arrived; stalls count in the figure.
+Every slot keeps both lanes busy, and the updates run two or more groups ahead of the stencil terms that need them, which gives the halo values 24 to 60 cycles to arrive. The halo sender takes the values from the operand window as the window loads them, so it never competes with the sweep for a memory read; the four links advance together from one data register, and a link short of a credit holds the others. With one link stage between tiles a north link has one cycle of margin: one more stage still gives 768 cycles, two give 776. The issue cycles of an iteration are therefore 4 x (72 + 88 + 32) = 768 with two lanes. A sweep stalls when a halo value has not arrived; stalls count in the figure.
 
 Microcode
 ~~~~~~~~~
