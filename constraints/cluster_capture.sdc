@@ -1,0 +1,51 @@
+# Capture clocks: the four scan clocks with aligned edges. Group 0 (the top,
+# the ring domain and tiles 0 and 1) runs on scan_clk0, tiles 2 and 3 on
+# scan_clk1, tiles 4 and 5 on scan_clk2, tiles 6 and 7 on scan_clk3.
+create_clock -name scan_clk0 -period 5000 -waveform {0 2500} [get_ports scan_clk0]
+create_clock -name scan_clk1 -period 5000 -waveform {0 2500} [get_ports scan_clk1]
+create_clock -name scan_clk2 -period 5000 -waveform {0 2500} [get_ports scan_clk2]
+create_clock -name scan_clk3 -period 5000 -waveform {0 2500} [get_ports scan_clk3]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk*]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk*]
+
+# The chip holds the scan clocks within 10 ps of each other at the cluster's
+# ports, which adds to the uncertainty of every path between groups
+foreach from {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+  foreach to {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+    if {$from ne $to} {
+      set_clock_uncertainty -setup 40 -from [get_clocks $from] -to [get_clocks $to]
+      set_clock_uncertainty -hold 18 -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+}
+
+# Test mode: each clock-entry multiplexer passes its group's scan clock, so it
+# carries one clock and needs no generated clock
+set_case_analysis 1 [get_ports test_mode]
+# Scan enable is low through the capture cycles
+set_case_analysis 0 [get_ports scan_en]
+# The core and ring clocks stand still in the test modes, which the scan clocks time
+set_case_analysis 0 [get_ports {clk ring_clk}]
+
+source constraints/cluster_common.sdc
+
+# Every port against its own phase clock
+source /opt/signoff/sdc.tcl
+set phase0 [at_mean_arrival scan_clk0]
+set phase3 [at_mean_arrival scan_clk3]
+
+# Strings of tile chains enter tile 7 on phase 3
+set string_names {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend string_names "scan_in\[$bit\]"
+}
+set string_inputs [get_ports $string_names]
+set_input_delay {*}$phase3 -max 2000 $string_inputs
+set_input_delay {*}$phase3 -min 0 $string_inputs
+
+# All else on phase 0: the top's chains and ports, and the strings leaving tile 0
+set phase0_inputs [delete_from_list [all_inputs] [concat $string_inputs [get_ports {clk ring_clk scan_clk* test_mode scan_en}]]]
+set_input_delay {*}$phase0 -max 2000 $phase0_inputs
+set_input_delay {*}$phase0 -min 0 $phase0_inputs
+set_output_delay {*}$phase0 -max 2000 [all_outputs]
+set_output_delay {*}$phase0 -min 0 [all_outputs]

@@ -1,0 +1,132 @@
+{
+  "top": "bcg_cluster",
+  "files": [
+    "rtl/booth_multiplier.sv",
+    "rtl/chain_adder.sv",
+    "rtl/chain_node.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/coef_sram.sv",
+    "rtl/dot_accumulator.sv",
+    "rtl/fma_lane.sv",
+    "rtl/fp_add.sv",
+    "rtl/fp_div.sv",
+    "rtl/fp_mul.sv",
+    "rtl/halo_fifo.sv",
+    "rtl/halo_sender.sv",
+    "rtl/lane_operands.sv",
+    "rtl/leading_zero_counter.sv",
+    "rtl/link_stage.sv",
+    "rtl/load_unit.sv",
+    "rtl/operand_window.sv",
+    "rtl/reset_pipe.sv",
+    "rtl/ring_frame.sv",
+    "rtl/ring_node.sv",
+    "rtl/ring_status_crossing.sv",
+    "rtl/ring_write_crossing.sv",
+    "rtl/scalar_unit.sv",
+    "rtl/sequencer.sv",
+    "rtl/slot_decode.sv",
+    "rtl/sram_port.sv",
+    "rtl/stream_unit.sv",
+    "rtl/sync_cell.sv",
+    "rtl/vec_sram.sv",
+    "rtl/bcg_tile.sv",
+    "rtl/bcg_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk0",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk1",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk2",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk3",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "bcg_cluster_tb",
+    "files": [
+      "tb/bench_pkg.sv",
+      "tb/bench_chain_loop.sv",
+      "tb/bench_halo_link.sv",
+      "tb/bench_ring_master.sv",
+      "tb/bench_stream_sink.sv",
+      "tb/bench_stream_source.sv",
+      "tb/bcg_cluster_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=zero_rhs",
+      "+test=diag2",
+      "+test=breakdown",
+      "+test=nan",
+      "+test=omega_zero",
+      "+test=limit",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=shift",
+      "+test=periodic"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cluster.py",
+  "macros": [
+    "bcg_tile",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cluster_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_issue_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "FPGA-Array with Bandwidth-Reduction Mechanism for Scalable and Power-Efficient Numerical Simulations based on Finite Difference Methods (ACM Transactions on Reconfigurable Technology and Systems)"
+    ]
+  }
+}
