@@ -4,7 +4,8 @@
 
 # Swaps every plain flip-flop for its scan twin under the same name, with SE
 # on the scan enable port. ASAP7's scan flops have QN only: a flop with Q gets
-# an inverter behind QN. Clock gates stay as they are.
+# an inverter behind QN. Clock gates stay, with their test enable on the
+# scan enable port.
 proc scan_swap {scan_enable} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -54,6 +55,40 @@ proc scan_swap {scan_enable} {
       }
     }
     incr swapped
+  }
+
+  # Clock gates must pass the clock while shifting, so their test enable
+  # moves from the synthesized tie to the scan enable
+  set ties [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set old_net [$test_enable getNet]
+    if {$old_net ne "NULL" && $old_net ne $enable_net} {
+      dict set ties [$old_net getName] $old_net
+      $test_enable disconnect
+    }
+    $test_enable connect $enable_net
+  }
+
+  # Tie cells left without a load
+  dict for {name net} $ties {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      foreach iterm [$net getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      odb::dbNet_destroy $net
+    }
   }
   global_connect
   return $swapped
