@@ -2,7 +2,7 @@
 // transfers on the load bus that all tiles share, with one valid per tile, so
 // s_axis_tready is raised at most every other cycle. An unload sends read
 // requests for x over the same bus and packs the returned words in pairs into a
-// small output queue; a pair is only requested when a queue entry is free for
+// small output ring; a pair is only requested when a queue entry is free for
 // it, so back-pressure on m_axis never loses a word.
 module stream_unit (
   input  logic             clk,
@@ -251,68 +251,53 @@ module stream_unit (
     end
   end
 
-  // Output queue, entry 0 drives m_axis
+  // Output queue, a ring of entries. m_axis_tready moves only the read
+  // pointer and the count, so its late arrival meets no wide fan-out.
   logic [127:0] entry_data [QUEUE_DEPTH];
   logic         entry_last [QUEUE_DEPTH];
-  logic         entry_valid [QUEUE_DEPTH];
+  logic [1:0]   read_pointer;
+  logic [1:0]   write_pointer;
+  logic [2:0]   queued;
 
-  assign queue_pop = entry_valid[0] & m_axis_tready;
-  assign m_axis_tdata = entry_data[0];
-  assign m_axis_tvalid = entry_valid[0];
-  assign m_axis_tlast = entry_last[0];
+  assign m_axis_tvalid = queued != '0;
+  assign m_axis_tdata = entry_data[read_pointer];
+  assign m_axis_tlast = entry_last[read_pointer];
+  assign queue_pop = m_axis_tvalid & m_axis_tready;
 
-  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry
-    logic         above_valid;
-    logic         above_last;
-    logic [127:0] above_data;
-    logic         below_valid;
-    logic         shift_in;
-    logic         push_here;
-
-    if (index + 1 < QUEUE_DEPTH) begin : g_above
-      assign above_valid = entry_valid[index+1];
-      assign above_last = entry_last[index+1];
-      assign above_data = entry_data[index+1];
-    end else begin : g_top
-      assign above_valid = 1'b0;
-      assign above_last = 1'b0;
-      assign above_data = '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      queued <= '0;
+    end else begin
+      if (queue_pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      if (queue_push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (queue_push && !queue_pop) begin
+        queued <= queued + 3'd1;
+      end else if (queue_pop && !queue_push) begin
+        queued <= queued - 3'd1;
+      end
     end
+  end
 
-    if (index > 0) begin : g_below
-      assign below_valid = entry_valid[index-1];
-    end else begin : g_bottom
-      assign below_valid = 1'b1;
-    end
-
-    // The new beat lands on the first free entry after the shift
-    assign shift_in = queue_pop & above_valid;
-    assign push_here = queue_push
-                     & (queue_pop ? entry_valid[index] & ~above_valid
-                                  : ~entry_valid[index] & below_valid);
-
-    // tlast is reset as well, so that m_axis shows no unknown control after reset
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        entry_valid[index] <= 1'b0;
+  // tlast is reset as well, so that m_axis shows no unknown control after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int index = 0; index < QUEUE_DEPTH; index++) begin
         entry_last[index] <= 1'b0;
-      end else if (shift_in) begin
-        entry_valid[index] <= 1'b1;
-        entry_last[index] <= above_last;
-      end else if (push_here) begin
-        entry_valid[index] <= 1'b1;
-        entry_last[index] <= beat_count == 7'd127;
-      end else if (queue_pop) begin
-        entry_valid[index] <= 1'b0;
       end
+    end else if (queue_push) begin
+      entry_last[write_pointer] <= beat_count == 7'd127;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (shift_in) begin
-        entry_data[index] <= above_data;
-      end else if (push_here) begin
-        entry_data[index] <= {response_data, word_low};
-      end
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      entry_data[write_pointer] <= {response_data, word_low};
     end
   end
 
