@@ -200,6 +200,12 @@ check-floorplan-tile: $(BUILD)/tile/place.odb
 # The quick test of every landing. Each step runs, whatever came before, and
 # the last line counts them.
 CHECK_STEPS := \
+  "model|$(PYTHON) -m pytest -q model" \
+  "cases-current|$(PYTHON) tests/cases/gen_cases.py --check" \
+  "own-checks|$(PYTHON) -m pytest -q tests/scripts" \
+  "unit-fp|tests/unit/fp/run.sh" \
+  "unit-tile|tests/unit/tile/run.sh" \
+  "reset-xcheck|scripts/reset_xcheck" \
   "bench-tile|$(SIGNOFF_RUN) signoff/tile.toml --only lock,design,bench" \
   "bench-cluster|$(SIGNOFF_RUN) signoff/cluster.toml --only lock,design,bench" \
   "synth-tile|$(MAKE) synth-tile" \
