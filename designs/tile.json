@@ -34,7 +34,6 @@
   "bench": {
     "top": "bcg_cluster_tb",
     "files": [
-      "rtl/clock_gate.sv",
       "rtl/clock_mux.sv",
       "rtl/coef_sram.sv",
       "rtl/fp_div.sv",
