@@ -17,9 +17,6 @@ foreach flavour {LVT SLVT} {
 }
 read_liberty {*}$cell_libs
 
-# The clock gate wrapper instantiates the RVT gate by name. Its library comes
-# after the main flavours, and every other RVT cell is barred below.
-read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 foreach macro $::env(SYNTH_MACROS) {
   read_liberty $platform/lib/NLDM/$macro.lib
