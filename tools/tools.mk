@@ -47,50 +47,50 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(BUILD)/$(level)/$(stage).v
 # of its inputs one folder below. Netlists from layout carry scan: scan_en is
 # held low and the scan outputs are taken off both sides.
 EQCHECK_JOB := tools/eqcheck.yaml
-EQCHECK_TOOL_FILES := $(EQCHECK_JOB) tools/tools.mk
+EQUIV_TOOL_FILES := $(EQCHECK_JOB) tools/tools.mk
 EQCHECK_WALL_S ?= 3600
 EQCHECK_SCAN_OUTPUTS = scan_out
 
-# eqcheck_run(level, netlist, name, scan)
-define eqcheck_run
-rm -rf $(BUILD)/$(1)/eqcheck/$(3)
-mkdir -p $(BUILD)/$(1)/eqcheck/$(3)/out
-cp $(2) $(BUILD)/$(1)/eqcheck/$(3)/out/netlist.v
-cp $(BUILD)/$(1)/synth/reference.v $(BUILD)/$(1)/synth/reference.v.boxes $(BUILD)/$(1)/eqcheck/$(3)/out/
-cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/$(3)/out/stages
-$(if $(4),$(call eqcheck_scan_off,$(1),$(3)))
+# equiv_run(level, netlist, name, scan)
+define equiv_run
+rm -rf $(BUILD)/$(1)/equiv/$(3)
+mkdir -p $(BUILD)/$(1)/equiv/$(3)/out
+cp $(2) $(BUILD)/$(1)/equiv/$(3)/out/netlist.v
+cp $(BUILD)/$(1)/synth/reference.v $(BUILD)/$(1)/synth/reference.v.boxes $(BUILD)/$(1)/equiv/$(3)/out/
+cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv/$(3)/out/stages
+$(if $(4),$(call equiv_scan_off,$(1),$(3)))
 sed -e 's|@TOP@|$(TOP_$(1))|g' \
     -e 's|@LIBS@|$(EQCHECK_LIBS)|g' \
     -e 's|@CLOCKS@|$(EQCHECK_CLOCKS_$(1))|g' \
     -e 's|@RESETS@|$(foreach reset,$(RESETS_$(1)),$(reset): 0,)|; s|,}|}|' \
     -e 's|@THREADS@|$(THREADS)|g' \
     -e 's|@WALL@|$(EQCHECK_WALL_S)|g' \
-    $(EQCHECK_JOB) > $(BUILD)/$(1)/eqcheck/$(3)/job.yaml
-$(if $(4),echo 'constants: {scan_en: 0}' >> $(BUILD)/$(1)/eqcheck/$(3)/job.yaml)
-$(if $(EQCHECK_MORE_$(1)),echo '$(EQCHECK_MORE_$(1))' >> $(BUILD)/$(1)/eqcheck/$(3)/job.yaml)
+    $(EQCHECK_JOB) > $(BUILD)/$(1)/equiv/$(3)/job.yaml
+$(if $(4),echo 'constants: {scan_en: 0}' >> $(BUILD)/$(1)/equiv/$(3)/job.yaml)
+$(if $(EQCHECK_MORE_$(1)),echo '$(EQCHECK_MORE_$(1))' >> $(BUILD)/$(1)/equiv/$(3)/job.yaml)
 if grep -qE '^(x|undriven|full_case|parallel_case) ' $(BUILD)/$(1)/synth/reference.findings; then \
   echo "note: the RTL leaves values open ($(BUILD)/$(1)/synth/reference.findings), so an x of the reference matches any value"; \
-  echo 'golden_x: dont_care' >> $(BUILD)/$(1)/eqcheck/$(3)/job.yaml; \
+  echo 'golden_x: dont_care' >> $(BUILD)/$(1)/equiv/$(3)/job.yaml; \
 else \
-  echo 'golden_x: free' >> $(BUILD)/$(1)/eqcheck/$(3)/job.yaml; \
+  echo 'golden_x: free' >> $(BUILD)/$(1)/equiv/$(3)/job.yaml; \
 fi
-status=0; cd "$$(realpath $(BUILD)/$(1)/eqcheck/$(3))" && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; }; \
+status=0; cd "$$(realpath $(BUILD)/$(1)/equiv/$(3))" && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; }; \
   grep -E 'Verdict|diagnosis|PASS|EQUIVALENT' eqcheck.log | tail -n 12 || tail -n 12 eqcheck.log; \
-  if [ $$status -ne 0 ]; then echo "eqcheck of $(2) ended with $$status (0 is equal, 1 unequal, 2 no answer); see $(BUILD)/$(1)/eqcheck/$(3)/eqcheck.log" >&2; exit 1; fi
+  if [ $$status -ne 0 ]; then echo "eqcheck of $(2) ended with $$status (0 is equal, 1 unequal, 2 no answer); see $(BUILD)/$(1)/equiv/$(3)/eqcheck.log" >&2; exit 1; fi
 endef
 
 # The scan outputs leave the reference by its own option and the netlist's
 # copy by an edit, since stitched chains drive them in the netlist alone
-define eqcheck_scan_off
+define equiv_scan_off
 $(SYNTH) ref --top $(TOP_$(1)) $(foreach lib,$(EQCHECK_LIB_FILES),--lib $(lib)) \
   $(foreach box,$(SYNTH_BLACKBOXES_$(1)),--blackbox $(box)) $(foreach port,$(EQCHECK_SCAN_OUTPUTS),--remove-port $(port)) \
-  -o $(BUILD)/$(1)/eqcheck/$(2)/out/reference.v $(SYNTH_RTL_$(1)) > $(BUILD)/$(1)/eqcheck/$(2)/reference.log 2>&1 \
-  || { tail -n 20 $(BUILD)/$(1)/eqcheck/$(2)/reference.log; echo "the reference without scan outputs failed" >&2; exit 1; }
+  -o $(BUILD)/$(1)/equiv/$(2)/out/reference.v $(SYNTH_RTL_$(1)) > $(BUILD)/$(1)/equiv/$(2)/reference.log 2>&1 \
+  || { tail -n 20 $(BUILD)/$(1)/equiv/$(2)/reference.log; echo "the reference without scan outputs failed" >&2; exit 1; }
 perl -0 -i -p \
   -e 's/(\bmodule\s+$(TOP_$(1))\s*\([^;]*?)\s*,\s*$(EQCHECK_SCAN_OUTPUTS)\b/$$1/s;' \
   -e 's/(\bmodule\s+$(TOP_$(1))\s*\([^;]*?)\b$(EQCHECK_SCAN_OUTPUTS)\s*,\s*/$$1/s;' \
   -e 's/\boutput(\s*\[[^\]]*\])?\s+$(EQCHECK_SCAN_OUTPUTS)\s*;/wire$$1 $(EQCHECK_SCAN_OUTPUTS);/' \
-  $(BUILD)/$(1)/eqcheck/$(2)/out/netlist.v
+  $(BUILD)/$(1)/equiv/$(2)/out/netlist.v
 endef
 
 comma := ,
