@@ -48,7 +48,7 @@ SYNTH_MACROS := fakeram7_64x256 fakeregfile_64x64
 
 include tools/tools.mk
 
-.PHONY: all synth-tile synth-cluster eqcheck-tile eqcheck-tile-place early check signoff FORCE
+.PHONY: all synth-tile synth-cluster equiv-tile equiv-tile-place early check signoff FORCE
 all: synth-tile synth-cluster
 
 # Hash stamps. A stamp holds the checksums of a step's inputs and its settings,
@@ -73,19 +73,19 @@ synth-tile: $(BUILD)/tile/synth.v
 synth-cluster: $(BUILD)/cluster/synth.v
 
 # Equivalence of the tile's netlists with its RTL
-$(BUILD)/tile/eqcheck/%.stamp: FORCE $(BUILD)/tile/%.v $(BUILD)/tile/synth.v
-	$(call stamp,"$(TOOL_VERSIONS)" "$(PLATFORM_DIR)",$(BUILD)/tile/$*.v $(BUILD)/tile/synth/reference.v $(EQCHECK_TOOL_FILES))
+$(BUILD)/tile/equiv/%.stamp: FORCE $(BUILD)/tile/%.v $(BUILD)/tile/synth.v
+	$(call stamp,"$(TOOL_VERSIONS)" "$(PLATFORM_DIR)",$(BUILD)/tile/$*.v $(BUILD)/tile/synth/reference.v $(EQUIV_TOOL_FILES))
 
-$(BUILD)/tile/eqcheck/synth.pass: $(BUILD)/tile/eqcheck/synth.stamp
-	$(call eqcheck_run,tile,$(BUILD)/tile/synth.v,synth,)
+$(BUILD)/tile/equiv/synth.pass: $(BUILD)/tile/equiv/synth.stamp
+	$(call equiv_run,tile,$(BUILD)/tile/synth.v,synth,)
 	touch $@
 
-$(BUILD)/tile/eqcheck/place.pass: $(BUILD)/tile/eqcheck/place.stamp
-	$(call eqcheck_run,tile,$(BUILD)/tile/place.v,place,scan)
+$(BUILD)/tile/equiv/place.pass: $(BUILD)/tile/equiv/place.stamp
+	$(call equiv_run,tile,$(BUILD)/tile/place.v,place,scan)
 	touch $@
 
-eqcheck-tile: $(BUILD)/tile/eqcheck/synth.pass
-eqcheck-tile-place: $(BUILD)/tile/eqcheck/place.pass
+equiv-tile: $(BUILD)/tile/equiv/synth.pass
+equiv-tile-place: $(BUILD)/tile/equiv/place.pass
 
 # Layout stages. Stage STAGE of level LEVEL runs flow/STAGE.tcl in one session
 # of the router, from the project's root, with these variables in its
@@ -210,7 +210,7 @@ CHECK_STEPS := \
   "bench-cluster|$(SIGNOFF_RUN) signoff/cluster.toml --only lock,design,bench" \
   "synth-tile|$(MAKE) synth-tile" \
   "place-tile|$(MAKE) place-tile" \
-  "eqcheck-tile-place|$(MAKE) eqcheck-tile-place" \
+  "equiv-tile-place|$(MAKE) equiv-tile-place" \
   "early-tile|$(MAKE) early-tile EARLY_tile=$(BUILD)/tile/place.def" \
   "early-cluster|$(MAKE) early-cluster" \
   "check-floorplan-tile|$(MAKE) check-floorplan-tile"
