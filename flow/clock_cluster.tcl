@@ -1,0 +1,548 @@
+# Clock entry, branch balance and SRAM clocks of the cluster's tree.
+
+# Midpoint of early and late arrival of the rising clock edge at a pin
+proc pin_arrival {scene pin} {
+  tee -variable text -quiet [list report_arrival -scene $scene $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrives at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The tile's latency from its clock pin to its registers, by corner: a dict
+# of registers and sram_port_registers to {slow mean fast mean}
+proc read_tile_latency {path} {
+  if {![file exists $path]} {
+    error "$path does not exist: the tile's final stage writes it"
+  }
+  set latency [dict create]
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\w+) (slow|fast) mean ([-0-9.]+) min ([-0-9.]+) max ([-0-9.]+)} $line -> kind corner mean low high]} {
+      dict set latency $kind $corner $mean
+      dict set latency ${kind}_spread $corner [list [expr {$low - $mean}] [expr {$high - $mean}]]
+    }
+  }
+  close $channel
+  foreach kind {registers sram_port_registers} {
+    foreach corner {slow fast} {
+      if {![dict exists $latency $kind $corner]} {
+        error "$path gives no $kind latency at $corner"
+      }
+    }
+  }
+  return $latency
+}
+
+# The five clock muxes, each named by the clock it passes in the test modes:
+# a dict of group0..group3 and ring to instance names
+proc clock_muxes {functional_clocks scan_clocks} {
+  set block [ord::get_db_block]
+  set muxes [dict create]
+  foreach functional $functional_clocks {
+    set functional_net [[$block findBTerm $functional] getNet]
+    foreach iterm [$functional_net getITerms] {
+      set inst [$iterm getInst]
+      set group ""
+      foreach input [$inst getITerms] {
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach bterm [$net getBTerms] {
+          set index [lsearch $scan_clocks [$bterm getName]]
+          if {$index >= 0} {
+            set group $index
+          }
+        }
+      }
+      if {$group eq ""} {
+        error "[$inst getName] takes $functional but no scan clock"
+      }
+      set name [expr {$functional eq [lindex $functional_clocks 0] ? "group$group" : "ring"}]
+      dict set muxes $name [$inst getName]
+    }
+  }
+  if {[dict size $muxes] != 5} {
+    error "found [dict size $muxes] clock muxes, not 5: [dict keys $muxes]"
+  }
+  return $muxes
+}
+
+# The muxes side by side in the row beside the clock ports, fixed there
+proc place_clock_muxes {muxes ports} {
+  set block [ord::get_db_block]
+
+  # Beside the ports, in the row that holds their midpoint
+  set ys {}
+  foreach port $ports {
+    set box [[$block findBTerm $port] getBBox]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box xMin] == 0 && [$box yMin] <= $y && [$box yMax] > $y} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    error "no row beside the clock ports"
+  }
+  set site_width [[$row getSite] getWidth]
+  set x [expr {[[$row getBBox] xMin] + 4 * $site_width}]
+  set row_y [[$row getBBox] yMin]
+  set orient [$row getOrient]
+  foreach name [lsort [dict keys $muxes]] {
+    set inst [$block findInst [dict get $muxes $name]]
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
+  }
+}
+
+# Port buffers on the clock ports come out: each mode names only some of
+# them as clocks, and the others were buffered as data in front of the muxes.
+proc unbuffer_clock_ports {ports} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach port $ports {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+      }
+    }
+  }
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+  }
+}
+
+# Takes every SRAM clock pin off its net; returns {pin ...}
+proc detach_sram_clocks {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "bcg_tile"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        $iterm disconnect
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no SRAM clock pin found"
+  }
+  return $pins
+}
+
+# The tile whose SRAM port drives a pin of an SRAM: its address or enable
+proc sram_tile {sram} {
+  set block [ord::get_db_block]
+  foreach iterm [[$block findInst $sram] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq "bcg_tile" && [$other isOutputSignal]} {
+        return [[$other getInst] getName]
+      }
+    }
+  }
+  error "$sram: no tile drives it"
+}
+
+# Pins that a clock mux's output reaches through buffers and inverters, as
+# {pin kind ...} with kind register, tile or macro
+proc clock_sinks {mux} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set nets [list [[[$block findInst $mux] findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {$master eq "bcg_tile"} {
+          lappend sinks [$inst getName]/[[$iterm getMTerm] getName] tile
+        } elseif {[[$inst getMaster] isBlock]} {
+          lappend sinks [$inst getName]/[[$iterm getMTerm] getName] macro
+        } else {
+          lappend sinks [$inst getName]/[[$iterm getMTerm] getName] register
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+# Latency of each branch behind a clock mux, over its registers and its
+# tiles' registers (the tile's clock pin plus its own mean latency); lines of
+# "branch NAME CORNER mean .. min .. max .."
+proc branch_latencies {muxes tile_latency} {
+  set lines {}
+  dict for {name mux} $muxes {
+    set sinks [clock_sinks $mux]
+    foreach corner {slow fast} {
+      set values {}
+      foreach {pin kind} $sinks {
+        if {$kind eq "tile"} {
+          lappend values [expr {[pin_arrival func_$corner [get_pins $pin]] + [dict get $tile_latency registers $corner]}]
+        } elseif {$kind eq "register"} {
+          lappend values [pin_arrival func_$corner [get_pins $pin]]
+        }
+      }
+      if {[llength $values] == 0} {
+        error "no register behind clock mux $mux"
+      }
+      set values [lsort -real $values]
+      lappend lines [format "branch %s %s mean %.1f min %.1f max %.1f count %d" $name $corner \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values 0] [lindex $values end] [llength $values]]
+    }
+  }
+  return $lines
+}
+
+proc branch_mean {lines name corner} {
+  foreach line $lines {
+    if {[regexp "^branch $name $corner mean (\[-0-9.\]+)" $line -> mean]} {
+      return $mean
+    }
+  }
+  error "no latency of branch $name at $corner"
+}
+
+# Delay cells at the roots of the branches until each one's mean latency at
+# SS is within 10 ps of the latest one's. Each step takes the largest cell
+# that does not pass it.
+proc balance_branches {muxes tile_latency} {
+  set steps {HB4xp67_ASAP7_75t_L 55 HB3xp67_ASAP7_75t_L 40 HB2xp67_ASAP7_75t_L 28 BUFx2_ASAP7_75t_L 18}
+  for {set round 0} {$round < 40} {incr round} {
+    set lines [branch_latencies $muxes $tile_latency]
+    set means [dict create]
+    foreach name [dict keys $muxes] {
+      dict set means $name [branch_mean $lines $name slow]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set padded 0
+    dict for {name mean} $means {
+      set gap [expr {$latest - $mean}]
+      if {$gap < 10} {
+        continue
+      }
+      set chosen ""
+      foreach {cell delay} $steps {
+        if {$delay <= $gap} {
+          set chosen $cell
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        continue
+      }
+      set mux [dict get $muxes $name]
+      set net [get_nets -of_objects [get_pins $mux/Y]]
+      lassign [[[ord::get_db_block] findInst $mux] getLocation] x y
+      puts [format "branch %s: %.1f ps ahead at SS, %s at its root" $name $gap $chosen]
+      insert_buffer -buffer_cell $chosen -net $net -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay \
+        -location [list [to_microns $x] [to_microns $y]]
+      incr padded
+    }
+    if {$padded == 0} {
+      return
+    }
+    estimate_parasitics -placement
+  }
+  error "the clock branches did not come within 10 ps of each other"
+}
+
+# The SRAM clocks of a tile in two stages. Each SRAM clock pin (25 fF)
+# gets a buffer of its own in the row nearest to it, since the notch has
+# none: one buffer for all of a tile's pins, 30 um away, put 300 ps of wire
+# delay in front of them. These buffers hang on one source buffer beside the
+# driver of a net of the tile's branch, so that the long wire between the
+# stages carries no heavy load and the path scales between corners as the
+# tile's own tree does. The source net and the source buffer's size are
+# chosen so that the lead over the tile's SRAM port registers is at least LOW
+# at FF and at most HIGH at SS, as near the middle of that window as they
+# allow.
+proc hang_sram_clocks {pins muxes tile_latency low high} {
+  set block [ord::get_db_block]
+  set by_tile [dict create]
+  foreach pin $pins {
+    lassign [split $pin /] sram port
+    dict lappend by_tile [sram_tile $sram] $pin
+  }
+  set cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  set target [expr {($low + $high) / 2.0}]
+  dict for {tile tile_pins} $by_tile {
+    set tile_net [get_nets -of_objects [get_pins $tile/clk]]
+    lassign [[[$block findInst $tile] findITerm clk] getAvgXY] found pin_x pin_y
+
+    # Pin buffers first, on the tile's net, then the source buffer in front
+    set leaves {}
+    foreach pin $tile_pins {
+      connect_pin $tile_net [get_pins $pin]
+      lassign [split $pin /] sram port
+      set box [[[$block findInst $sram] findITerm $port] getBBox]
+      lassign [nearest_row_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+      set leaf [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] \
+        -buffer_name sram_clock_pin -net_name sram_clock_pin -location [list [to_microns $x] [to_microns $y]]]
+      lappend leaves [get_full_name $leaf]/A
+    }
+    lassign [nearest_row_point $pin_x $pin_y] x y
+    set source [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $leaves] \
+      -buffer_name sram_clock_$tile -net_name sram_clock_$tile -location [list [to_microns $x] [to_microns $y]]]
+    set source_inst [$block findInst [get_full_name $source]]
+    set input [$source_inst findITerm A]
+
+    # Candidate nets of the tile's branch. A first trial on the net nearest
+    # the tile's clock pin gives the delay of the SRAM path; the nets whose
+    # arrival at SS would then put the lead in the middle of the window are
+    # tried next, at both corners.
+    set candidates {}
+    foreach net [branch_nets [tile_branch $muxes $tile]] {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [[$block findInst [lindex [split $driver /] 0]] getLocation] dx dy
+      lappend candidates [list [expr {abs($dx - $pin_x) + abs($dy - $pin_y)}] [$net getName] $dx $dy \
+        [pin_arrival func_slow [get_pins $driver]]]
+    }
+    set candidates [lsort -integer -index 0 $candidates]
+    lassign [lindex $candidates 0] distance name dx dy arrival
+    $input disconnect
+    $input connect [$block findNet $name]
+    $source_inst setLocation $dx $dy
+    replace_cell $source BUFx4_ASAP7_75t_L
+    estimate_parasitics -placement
+    set registers [expr {[pin_arrival func_slow [get_pins $tile/clk]] + [dict get $tile_latency sram_port_registers slow]}]
+    set path [expr {$registers - $arrival - [tile_sram_lead $tile $tile_pins slow $tile_latency]}]
+    set wanted [expr {$registers - $path - ($high - ($high - $low) / 4.0)}]
+    set ranked {}
+    foreach candidate $candidates {
+      lappend ranked [list [expr {abs([lindex $candidate 4] - $wanted)}] {*}[lrange $candidate 1 3]]
+    }
+
+    set best [try_sram_sources $tile $tile_pins $source [lrange [lsort -real -index 0 $ranked] 0 5] \
+      $cells $tile_latency $low $high]
+
+    # A long way from the source to the pin buffers is mostly wire, which
+    # does not speed up at FF as the tile's tree does: a repeater halfway
+    # makes it more of cells.
+    lassign $best cost net cell slow fast dx dy
+    lassign [centroid [lmap leaf $leaves {lindex [split $leaf /] 0}]] leaves_x leaves_y
+    set length [expr {(abs($leaves_x - $dx) + abs($leaves_y - $dy)) / 1000.0}]
+    if {$fast < $low && $length > 40} {
+      $input disconnect
+      $input connect [$block findNet $net]
+      $source_inst setLocation $dx $dy
+      set middle [nearest_row_point [expr {($leaves_x + $dx) / 2}] [expr {($leaves_y + $dy) / 2}]]
+      set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+        -net [get_nets -of_objects [get_pins [get_full_name $source]/Y]] \
+        -buffer_name sram_clock_repeater -net_name sram_clock_repeater \
+        -location [list [to_microns [lindex $middle 0]] [to_microns [lindex $middle 1]]]]
+      set repeated [try_sram_sources $tile $tile_pins $source [lrange [lsort -real -index 0 $ranked] 0 5] \
+        $cells $tile_latency $low $high]
+      if {[lindex $repeated 0] < [lindex $best 0]} {
+        set best $repeated
+      } else {
+        remove_buffers [get_full_name $repeater]
+      }
+    }
+    lassign $best cost net cell slow fast dx dy
+    $input disconnect
+    $input connect [$block findNet $net]
+    $source_inst setLocation $dx $dy
+    replace_cell $source $cell
+    puts [format "%s SRAM clocks from %s through %s: lead %.1f ps at SS, %.1f at FF" $tile $net $cell $slow $fast]
+  }
+  estimate_parasitics -placement
+}
+
+# Tries a source buffer on each candidate net, {gap net x y}, in each size;
+# returns the best as {cost net cell slow_lead fast_lead x y}
+proc try_sram_sources {tile pins source candidates cells tile_latency low high} {
+  set block [ord::get_db_block]
+  set source_inst [$block findInst [get_full_name $source]]
+  set input [$source_inst findITerm A]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate gap name dx dy
+    $input disconnect
+    $input connect [$block findNet $name]
+    $source_inst setLocation $dx $dy
+    foreach cell $cells {
+      replace_cell $source $cell
+      estimate_parasitics -placement
+      set slow [tile_sram_lead $tile $pins slow $tile_latency]
+      set fast [tile_sram_lead $tile $pins fast $tile_latency]
+      set cost [expr {abs(($slow - $high) + ($fast - $low)) + 1000 * (($slow > $high) + ($fast < $low))}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $name $cell $slow $fast $dx $dy]
+      }
+    }
+  }
+  return $best
+}
+
+# Mean location of instances, in database units
+proc centroid {names} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach name $names {
+    lassign [[$block findInst $name] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# The clock mux whose branch holds a tile's clock pin
+proc tile_branch {muxes tile} {
+  dict for {name mux} $muxes {
+    foreach {pin kind} [clock_sinks $mux] {
+      if {$pin eq "$tile/clk"} {
+        return $mux
+      }
+    }
+  }
+  error "$tile/clk lies behind no clock mux"
+}
+
+# The nets of a branch: the mux's output and those of the buffers behind it
+proc branch_nets {mux} {
+  set block [ord::get_db_block]
+  set nets [list [[[$block findInst $mux] findITerm Y] getNet]]
+  set all {}
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      lappend all $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]
+            && ![string match sram_clock_* [[$iterm getInst] getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $all
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return ""
+}
+
+# The point of the rows nearest to x y, in database units
+proc nearest_row_point {x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set px [expr {min(max($x, [$box xMin]), [$box xMax] - 1000)}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Lead of a tile's SRAM clocks over its SRAM port registers at one corner:
+# the smallest over the pins at SS, where it is bounded from above, and the
+# smallest at FF, where it is bounded from below, both from midpoints
+proc tile_sram_lead {tile pins corner tile_latency} {
+  set registers [expr {[pin_arrival func_$corner [get_pins $tile/clk]] + [dict get $tile_latency sram_port_registers $corner]}]
+  set leads {}
+  foreach pin $pins {
+    lappend leads [expr {$registers - [pin_arrival func_$corner [get_pins $pin]]}]
+  }
+  if {$corner eq "slow"} {
+    return [tcl::mathfunc::max {*}$leads]
+  }
+  return [tcl::mathfunc::min {*}$leads]
+}
+
+# Lead of every SRAM clock pin at SS and FF, as report lines
+proc sram_clock_leads {tile_latency} {
+  set lines {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "bcg_tile"} {
+      continue
+    }
+    set tile [sram_tile [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set port [[$iterm getMTerm] getName]
+      if {$port ni {clk rclk wclk}} {
+        continue
+      }
+      set pin [$inst getName]/$port
+      set slow [tile_sram_lead $tile [list $pin] slow $tile_latency]
+      set fast [tile_sram_lead $tile [list $pin] fast $tile_latency]
+      lappend lines [format "sram_lead %s %s slow %.1f fast %.1f" $pin $tile $slow $fast]
+    }
+  }
+  return $lines
+}
+
+# Skew within each branch, which is a shift phase group in the test modes
+# (group0 and the ring branch share scan_clk0): the spread of its registers'
+# latency, the tiles' own spread included, as "skew NAME CORNER ps" lines
+proc branch_skews {muxes tile_latency} {
+  set lines {}
+  foreach corner {slow fast} {
+    set spread [dict create]
+    dict for {name mux} $muxes {
+      set values {}
+      foreach {pin kind} [clock_sinks $mux] {
+        if {$kind eq "tile"} {
+          set arrival [expr {[pin_arrival func_$corner [get_pins $pin]] + [dict get $tile_latency registers $corner]}]
+          foreach offset [dict get $tile_latency registers_spread $corner] {
+            lappend values [expr {$arrival + $offset}]
+          }
+        } elseif {$kind eq "register"} {
+          lappend values [pin_arrival func_$corner [get_pins $pin]]
+        }
+      }
+      dict set spread $name $values
+    }
+    dict set spread group0_ring [concat [dict get $spread group0] [dict get $spread ring]]
+    dict for {name values} $spread {
+      lappend lines [format "skew %s %s %.1f" $name $corner \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    }
+  }
+  return $lines
+}

@@ -1,0 +1,131 @@
+# Tile clock tree: wide nets buffered, one tree from clk, then timing repair
+# at SS and FF in the functional and shift modes.
+#   OUT_DIR      build/tile; gets cts.odb, cts.def, cts.rpt and cts_clock.txt
+#   IN_DB        placed database (default OUT_DIR/place.odb)
+#   SDC          functional constraints (constraints/tile_func.sdc)
+#   SDC_SHIFT    shift constraints (constraints/tile_shift.sdc)
+#   THREADS      at most 8
+
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/timing.tcl
+
+set out_dir [require_env OUT_DIR]
+set in_db $out_dir/place.odb
+if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
+  set in_db $::env(IN_DB)
+}
+
+read_fast_libraries
+read_db $in_db
+
+# Capture mode is left out: the tile ignores test_mode, so capture times the
+# same hold paths as the functional mode, at a longer period.
+define_modes [list func [require_env SDC] shift [require_env SDC_SHIFT]] \
+  {func slow func fast shift slow shift fast}
+source $platform_dir/setRC.tcl
+
+# Clock gates may be sized: as x1 they need a buffer behind them, which
+# left gated registers up to 140 ps late. The delay cells serve hold repair,
+# since every input has a hold budget of 0 in the test modes.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* *_ASAP7_75t_R}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set_routing_layers -signal M2-M6 -clock M4-M6
+set block [ord::get_db_block]
+
+# The lane and corner regions end with the first placement. The placer
+# closes every region to other cells, so the units without a region and all
+# later buffers were packed into the strips between regions, and the placed
+# tile did not route (46,000 violations foretold at the arms' junction). The
+# halo regions stay, to hold each FIFO at its edge.
+foreach region [$block getRegions] {
+  if {![string match halo_* [$region getName]]} {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# No cells in the row under the notch. Its pins reach into the global
+# router's gcells above the edge, which the notch closes, and each such pin
+# overflowed there. The blockage leaves out the row's taps and end caps.
+set plan [read_plan $out_dir/tile.plan]
+lassign [lindex [dict get $plan notch] 0] notch_x0 notch_y0 notch_x1 notch_y1
+set row_top [microns $notch_y0]
+set row_bottom [expr {$row_top - [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set fixed {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] && [$box yMin] < $row_top && [$box yMax] > $row_bottom && [$box xMax] > [microns $notch_x0]} {
+    lappend fixed [list [$box xMin] [$box xMax]]
+  }
+}
+set x [microns $notch_x0]
+foreach span [lsort -integer -index 0 $fixed] {
+  lassign $span fixed_x0 fixed_x1
+  if {$fixed_x0 > $x} {
+    odb::dbBlockage_create $block $x $row_bottom $fixed_x0 $row_top
+  }
+  set x [expr {max($x, $fixed_x1)}]
+}
+if {$x < [microns $notch_x1]} {
+  odb::dbBlockage_create $block $x $row_bottom [microns $notch_x1] $row_top
+}
+
+# Placement again from where the cells stand, with room for routes
+set density [expr {[dict get $plan utilization] + 0.09}]
+global_placement -incremental -routability_driven -timing_driven -density $density
+detailed_placement
+
+# The clock gates' test enables are tied low by synthesis: a tie cell each
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# A buffer at every port: outputs drove the top's wires from registers deep
+# in the tile, up to 420 ps slow at SS
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# Scan enable and the other wide nets. Scan enable sits under case analysis
+# in every mode, so it is buffered only when asked; sign-off holds it to the
+# slew limit all the same.
+estimate_parasitics -placement
+repair_design_all_nets {scan_en test_mode} -slew_margin 15
+detailed_placement
+
+# Clock tree. A clock slew limit of 50 ps at SS (the tree aims at 38) keeps
+# the registers under the 60 ps limit at TT, and lets the clock gates drive
+# their registers alone.
+foreach {mode sdc} $::modes {
+  set_mode $mode
+  set_max_transition -clock_path 50 [all_clocks]
+}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+detailed_placement
+
+# Repair with the port budgets counted from the built tree
+read_modes_again
+estimate_parasitics -placement
+set before [scene_slacks]
+repair_timing -setup_margin 0 -hold_margin 5
+detailed_placement
+check_placement
+check_run {placement clocked power_grid}
+save_stage $out_dir cts
+
+estimate_parasitics -placement
+set after [scene_slacks]
+report_cts -out_file $out_dir/cts_tree.rpt
+report_clock_skew > $out_dir/cts_skew.rpt
+report_clock_latency >> $out_dir/cts_skew.rpt
+report_checks -scenes func_slow -path_delay max -group_path_count 5 > $out_dir/cts_timing.rpt
+report_checks -scenes func_fast -path_delay min -group_path_count 5 >> $out_dir/cts_timing.rpt
+report_checks -scenes shift_fast -path_delay min -group_path_count 5 >> $out_dir/cts_timing.rpt
+
+write_tile_clock_latency $out_dir/cts_clock.txt
+
+set lines {}
+foreach line $before {
+  lappend lines "before_repair_$line"
+}
+lappend lines {*}$after
+write_report $out_dir/cts.rpt $lines
+puts [join $lines \n]

@@ -1,0 +1,94 @@
+# Cluster routing: global route, repair on its wires, detailed route, slew
+# repair on extracted wires, fillers.
+#   OUT_DIR      build/cluster; gets route.odb, route.def, route.v, route.spef and
+#                route.rpt
+#   IN_DB        database with the clock tree (default OUT_DIR/cts.odb)
+#   TILE_DIR     build/tile
+#   TILE_LEF     the tile's abstract (default TILE_DIR/views/bcg_tile.lef)
+#   TILE_LIB     the tile's SS timing model; the FF one is read beside it
+#   SDC, SDC_SHIFT, SDC_CAPTURE  constraints of the three modes
+#   THREADS      at most 8
+
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/timing.tcl
+source $flow_dir/route_steps.tcl
+
+set out_dir [require_env OUT_DIR]
+set tile_dir [require_env TILE_DIR]
+set in_db $out_dir/cts.odb
+if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
+  set in_db $::env(IN_DB)
+}
+set tile_lef $tile_dir/views/bcg_tile.lef
+if {[info exists ::env(TILE_LEF)] && $::env(TILE_LEF) ne ""} {
+  set tile_lef $::env(TILE_LEF)
+}
+set tile_lib [require_env TILE_LIB]
+
+read_lef $tile_lef
+read_fast_libraries
+read_block_views $tile_lib [string map {_SS. _FF.} $tile_lib]
+read_db $in_db
+set ::clock_tree_built 1
+define_modes [list func [require_env SDC] shift [require_env SDC_SHIFT] capture [require_env SDC_CAPTURE]] \
+  {func slow func fast shift slow shift fast capture slow capture fast}
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+set rules $platform_dir/rcx_patterns.rules
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* *_ASAP7_75t_R}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Global route; overflow stops the stage
+set usage [global_route_without_overflow $out_dir]
+estimate_parasitics -global_routing
+set global [scene_slacks]
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design_all_nets {scan_en test_mode} -slew_margin 15
+repair_timing -setup_margin 0 -hold_margin 5
+detailed_placement
+global_route -end_incremental
+
+# Detailed route
+detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+set first_markers [count_markers $out_dir/route_drc.rpt]
+
+# Slew repair on extracted wires. The detailed routes of scan enable's tree
+# came out 10% over the limit that the global routes had met.
+extract_parasitics -ext_model_file $rules
+write_spef $out_dir/route.spef
+read_spef $out_dir/route.spef
+global_route -start_incremental
+repair_design_all_nets {scan_en test_mode} -slew_margin 10
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+set markers [count_markers $out_dir/route_drc.rpt]
+
+fill_rows
+set antennas [check_antennas -report_file $out_dir/route_antennas.rpt]
+check_run {routed route_violations antennas power_grid}
+save_stage $out_dir route
+write_verilog $out_dir/route.v
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $rules
+write_spef $out_dir/route.spef
+read_spef $out_dir/route.spef
+set routed [scene_slacks]
+report_checks -scenes func_slow -path_delay max -group_path_count 5 > $out_dir/route_timing.rpt
+report_checks -scenes func_fast -path_delay min -group_path_count 5 >> $out_dir/route_timing.rpt
+report_checks -scenes capture_fast -path_delay min -group_path_count 5 >> $out_dir/route_timing.rpt
+report_checks -scenes shift_fast -path_delay min -group_path_count 5 >> $out_dir/route_timing.rpt
+
+set lines [list "route_usage_pct $usage" "route_overflow 0" "router_markers_first $first_markers" \
+  "router_markers $markers" "antenna_violations $antennas"]
+foreach line $global {
+  lappend lines "global_$line"
+}
+lappend lines {*}$routed
+write_report $out_dir/route.rpt $lines
+puts [join $lines \n]

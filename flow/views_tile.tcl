@@ -1,0 +1,106 @@
+# The tile's block views at one corner: timing model, abstract, parasitics,
+# netlist and constraints. Each corner gets a session of its own with only
+# its libraries read, since a session with several gives every view the slow
+# clock-to-output.
+#   OUT_DIR      build/tile, with final.odb, tile.plan and straps.plan
+#   IN_DB        final database (default OUT_DIR/final.odb)
+#   VIEW_CORNER  SS, TT or FF
+#   VIEW_LIB     timing model to write, as OUT_DIR/views/bcg_tile_CORNER.lib;
+#                the SPEF, netlist and constraints go beside it
+#   VIEW_LEF     abstract to write (OUT_DIR/views/bcg_tile.lef)
+#   SDC          functional constraints (constraints/tile_func.sdc)
+#   SDC_SHIFT, SDC_CAPTURE  test-mode constraints, written out for the top
+#   THREADS      at most 8
+
+foreach name {OUT_DIR VIEW_CORNER VIEW_LIB VIEW_LEF SDC} {
+  if {![info exists ::env($name)]} {
+    error "environment variable $name is not set"
+  }
+}
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(OUT_DIR)
+set corner $::env(VIEW_CORNER)
+if {$corner ni {SS TT FF}} {
+  error "VIEW_CORNER is $corner, not SS, TT or FF"
+}
+set view_dir [file dirname $::env(VIEW_LIB)]
+file mkdir $view_dir
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set threads 8
+if {[info exists ::env(THREADS)]} {
+  set threads [expr {min($::env(THREADS), 8)}]
+}
+set_thread_count $threads
+set in_db $out_dir/final.odb
+if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
+  set in_db $::env(IN_DB)
+}
+
+# This corner's twin of every library that the layout stages read at SS
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*] {
+      regsub {_SS_} [file tail $file] _${corner}_ twin
+      if {![file exists $platform_dir/lib/NLDM/$twin]} {
+        error "no $corner twin of $file"
+      }
+      read_liberty $platform_dir/lib/NLDM/$twin
+    }
+  }
+}
+read_db $in_db
+
+# The constraints without their driving cells: the model would count the
+# clock pin's driver into every arc, and the top adds its own.
+proc copy_without_drivers {source target sources} {
+  set channel [open $source]
+  set text [read $channel]
+  close $channel
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+      continue
+    }
+    foreach {from to} $sources {
+      set line [string map [list "source $from" "source $to"] $line]
+    }
+    lappend lines $line
+  }
+  set channel [open $target w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+}
+set common constraints/tile_common.sdc
+set model_sdc $view_dir/model_func.sdc
+copy_without_drivers $common $view_dir/model_common.sdc {}
+copy_without_drivers $::env(SDC) $model_sdc [list $common $view_dir/model_common.sdc]
+
+set ::clock_tree_built 1
+read_sdc $model_sdc
+
+# Parasitics, then the model from them
+set rules $platform_dir/rcx_patterns.rules
+set spef $view_dir/bcg_tile_$corner.spef
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
+report_checks -path_delay min_max -format end -group_path_count 3
+write_timing_model -library_name bcg_tile_$corner -cell_name bcg_tile $::env(VIEW_LIB)
+
+# Netlist, constraints and abstract; the same at every corner
+write_verilog $view_dir/bcg_tile.v
+write_sdc $view_dir/bcg_tile_func.sdc
+foreach {mode name} {shift SDC_SHIFT capture SDC_CAPTURE} {
+  if {[info exists ::env($name)]} {
+    set_mode $mode
+    read_sdc $::env($name)
+    write_sdc -mode $mode $view_dir/bcg_tile_$mode.sdc
+  }
+}
+write_abstract_lef -edge_detail 1.2 $view_dir/bcg_tile_abstract.lef
+exec python3 $flow_dir/abstract_l.py --abstract $view_dir/bcg_tile_abstract.lef --plan $out_dir/tile.plan \
+  --straps $out_dir/straps.plan --out $::env(VIEW_LEF)
