@@ -1,0 +1,142 @@
+Runs
+====
+
+Every run that decided something has a record here. Figures are the flow's own reports unless a row says sign-off; slack is in picoseconds, setup at SS and hold at FF with 5% OCV; overflow is global-route overflow; DRC counts the router's markers; utilization of the tile is over the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area, utilization
+   * - R01
+     - tile
+     - synthesis
+     - -54.6
+     -
+     -
+     -
+     -
+     - 20,335 cells
+   * - R01
+     - cluster
+     - synthesis
+     - -94.8
+     -
+     -
+     -
+     -
+     - 17,511 cells and 40 macros
+   * - R02
+     - tile
+     - synthesis aimed at 85%
+     - +131.5
+     -
+     -
+     -
+     -
+     - 20,423 cells
+   * - R02
+     - cluster
+     - synthesis, unload ring
+     - +11.7
+     -
+     -
+     -
+     -
+     - 17,739 cells
+   * - R03
+     - tile
+     - placement, lanes as blocks
+     -
+     -
+     -
+     - 7,625 (trial)
+     -
+     - 102.4 x 97.2 um, 60.0%
+   * - R03
+     - tile
+     - placement, lanes as bands
+     - +62.3
+     - 0
+     -
+     - 0 (trial)
+     -
+     - 59.8%
+   * - R03
+     - cluster
+     - placement, stream unit in the south border
+     -
+     -
+     -
+     - about 150,000 (trial)
+     -
+     - 452.7 x 218.2 um
+   * - R03
+     - cluster
+     - placement, stream unit in the central channel
+     - -215.6 (tiles as black boxes)
+     -
+     -
+     - 590 (trial)
+     -
+     - 23.6% of channel rows
+   * - R04
+     - tile
+     - clock tree, gates sized
+     -
+     -
+     - -55.9 before repair
+     -
+     -
+     -
+   * - R05
+     - tile
+     - detailed route, regions released
+     - +53.8
+     - 0
+     - +5.2
+     - 0
+     - 3
+     - 65.4%
+   * - R07
+     - tile
+     - sign-off slack and electrical
+     - +44.5 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 3
+     - 65.4%
+   * - R08
+     - cluster
+     - clock tree
+     - +2.7
+     -
+     - -87.9 (test modes)
+     -
+     -
+     -
+   * - R09
+     - cluster
+     - global route, stopped
+     -
+     -
+     -
+     - 3,353 to 5,596
+     -
+     -
+
+Records
+-------
+
+.. toctree::
+   :glob:
+
+   R*
