@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Build and run the cluster testbench in Verilator (as sign-off does) or in poppy.
 #   tools/sim_bench.sh [--sim verilator|poppy] [--design LIST] [RUN ...]
-# LIST holds the design's files, one a line; by default rtl/models/*.sv and rtl/*.sv.
+# Files and runs come from designs/cluster.json; LIST replaces its design files, one a line.
+# A run is picked by its test name (workload, shift, ...); BENCH_PLUSARGS adds plusargs to every run.
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -16,37 +17,33 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-period_ns=1.111
+description=designs/cluster.json
+period_ns=$(python3 -c "import json; print(json.load(open('$description'))['clocks'][0]['period_ns'])")
 threads=4
-
-declare -A plusargs=(
-  [workload]="+test=workload"
-  [zero_rhs]="+test=zero_rhs +seed=2"
-  [diag2]="+test=diag2"
-  [breakdown]="+test=breakdown +seed=3"
-  [nan]="+test=nan"
-  [omega_zero]="+test=omega_zero +seed=4"
-  [limit]="+test=limit"
-  [reset_core]="+test=reset_core +seed=5"
-  [reset_ring]="+test=reset_ring +seed=6"
-  [shift]="+test=shift +seed=7"
-  [periodic]="+test=periodic +seed=8"
-)
-all_runs="workload zero_rhs diag2 breakdown nan omega_zero limit reset_core reset_ring shift periodic"
-runs="${*:-$all_runs}"
 
 work=build/bench/$simulator
 logs=build/bench/logs/$simulator
 mkdir -p "$work" "$logs"
 
+# Design and bench files
 files=$work/files.f
+ls rtl/models/*.sv > "$files"
 if [ -n "$design_list" ]; then
   cat "$design_list" > "$files"
 else
-  ls rtl/models/*.sv rtl/*.sv 2>/dev/null > "$files"
+  python3 -c "import json; print('\n'.join(json.load(open('$description'))['files']))" >> "$files"
 fi
-echo tb/bench_pkg.sv >> "$files"
-ls tb/*.sv | grep -v bench_pkg.sv >> "$files"
+python3 -c "import json; print('\n'.join(json.load(open('$description'))['bench']['files']))" >> "$files"
+
+# One line a run: its test name, then its plusargs
+runs=$work/runs.txt
+python3 - "$description" > "$runs" <<'EOF'
+import json
+import sys
+for plusargs in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    test = [word.split("=", 1)[1] for word in plusargs.split() if word.startswith("+test=")]
+    print(test[0] if test else plusargs, plusargs)
+EOF
 
 if [ "$simulator" = verilator ]; then
   echo "building in $work"
@@ -59,11 +56,9 @@ if [ "$simulator" = verilator ]; then
 fi
 
 failed=0
-for run in $runs; do
-  args="${plusargs[$run]:-}"
-  if [ -z "$args" ]; then
-    echo "no run named $run"
-    failed=1
+total_start=$(date +%s.%N)
+while read -r run args; do
+  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$run"; then
     continue
   fi
   log=$logs/$run.log
@@ -71,16 +66,19 @@ for run in $runs; do
   if [ "$simulator" = verilator ]; then
     "$work/obj/bench" $args ${BENCH_PLUSARGS:-} +period_ns=$period_ns > "$log" 2>&1
   else
-    poppy sim -f "$files" --top bcg_cluster_tb --timescale 1ns/1ps --seed 1 $args ${BENCH_PLUSARGS:-} +period_ns=$period_ns > "$log" 2>&1
+    poppy sim -f "$files" --top bcg_cluster_tb --timescale 1ns/1ps --seed 1 $args ${BENCH_PLUSARGS:-} \
+      +period_ns=$period_ns > "$log" 2>&1
   fi
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(grep -v '^- ' "$log" | grep -v '^poppy: ' | tail -1)
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+  last=$(grep -v -e '^- ' -e '^poppy: ' "$log" | tail -1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && \
+      ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
     printf '%-12s pass  %6.1f s\n' "$run" "$seconds"
   else
     printf '%-12s FAIL  %6.1f s  (%s)\n' "$run" "$seconds" "$log"
     failed=1
   fi
-done
+done < "$runs"
+printf 'all runs %6.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
 exit $failed
