@@ -136,3 +136,8 @@ Changes made with the specification
      - minor
      - The figure sums the three sweeps A, B and C, first to last issue each.
      - workload run's FIGURE issue_cycles
+   * - AC-5
+     - With the stream unit in the 6 um south border, as the plan placed it, the trial route of the placed cluster overflowed by about 150,000: its 128-bit beat and queue registers do not fit a 6 um strip.
+     - serious
+     - The stream unit and the ring node stand in the central channel and at the foot of the middle channel; the stream and ring ports stay on the south edge.
+     - cluster global route (runs R03, R09)

@@ -202,7 +202,7 @@ A cluster that sees a request (response 0) with hop count 0 performs it and send
 
 A crossing write is held in the ring domain and crossed by request and acknowledge. Every writable register of this cluster crosses, so outcome 1 is never returned. Reads of CTRL and of unused addresses return 0; writes to a read-only or unused address answer 3 and do nothing. CTRL with both START and UNLOAD set is refused, and CTRL = 0 is done with no effect. The core side performs it and acknowledges DONE, or acknowledges REFUSED without performing it when the core is in reset, or when the write is START, UNLOAD or a setting while a solve runs or the stream is busy. WSTATUS reports what the acknowledgement said, so a write takes effect exactly once when it reads done and never when it reads refused. After a done write WSTATUS keeps reading pending until a copy made after the acknowledgement has arrived, so any read that follows a done shows the write. TOL2, MAXITER, HEADS and MISSING are core registers and return to their reset values on a core reset.
 
-Reads are answered from ring-domain copies of the core's registers, refreshed continuously through a held-data crossing; during a core reset the copies stay readable and STATUS shows core ready = 0. A ring reset alone clears the ring node and its crossings and leaves a running solve alone.
+Reads are answered from ring-domain copies of the core's registers, refreshed continuously through a held-data crossing, so that a copy is never more than eight ring cycles old; during a core reset the copies stay readable and STATUS shows core ready = 0. A ring reset alone clears the ring node and its crossings and leaves a running solve alone.
 
 When the node takes a START write, STATUS reads busy at once, and until both its acknowledgement and a copy made after it have arrived. A read right behind a START therefore never returns the previous solve's result. A refused START ends the busy reading with its acknowledgement.
 
