@@ -6,7 +6,7 @@ These notes are for the chip team that places 256 clusters in one mesh. The port
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff/``: the GDS of the tile and of the cluster (the cluster's holds the tile's and the SRAM macros' cells), the tile's abstract LEF, whose obstruction covers only the L so that the top's SRAMs and wires can use the notch, Liberty timing models of the tile at SS, TT and FF, the netlists, SPEF per corner, the constraints of each mode, and the scan chain definitions. The cluster is delivered as a hard block; its Liberty model is not yet written (see the README's open items).
+``make handoff`` collects the views of both levels under ``build/handoff/``: the GDS of the tile and of the cluster (the cluster's holds the tile's and the SRAM macros' cells), the tile's abstract LEF, whose obstruction covers only the L so that the top's SRAMs and wires can use the notch, Liberty timing models of the tile at SS, TT and FF, the netlists, SPEF per corner, the constraints of each mode, and the scan chain definitions. The cluster itself is handed over as GDS, netlist, SPEF and constraints.
 
 Clocks and test
 ---------------
