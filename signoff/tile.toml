@@ -33,6 +33,18 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# With two lanes every vector write covers a whole word, so the masks are
+# constant; the ports stay because the SRAMs' mask pins must be driven
+[[allow]]
+what = "constant_output"
+names = ["vec0_wmask", "vec1_wmask", "vec2_wmask"]
+reason = "with LANES = 2 both points of a word are written together, so every mask bit is 1"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no test-mode logic of its own; the pin is part of the tile's test interface and the cluster drives it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
