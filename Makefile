@@ -94,12 +94,13 @@ equiv-tile-place: $(BUILD)/tile/equiv/place.pass
 #   OUT_DIR    the level's build folder, which holds the earlier stages
 #   SDC        the functional constraints; SDC_SHIFT and SDC_CAPTURE the test modes'
 #   RTL_DIR    the RTL, for the units' instance names
-#   TILE_DIR   the tile's build folder, with the abstract tile.lef that its placement writes
-#   TILE_LIB   the tile's SS view, once its views are built
+#   TILE_DIR   the tile's build folder, with tile.plan and clock_latency.txt
+#   TILE_LEF   the tile's abstract from its views
+#   TILE_LIB, TILE_LIB_SS  the tile's SS timing view; the FF one lies beside it
 #   DESIGN     tile or cluster
-#   TOP, STAGE, THREADS, PLATFORM_DIR
-# The tile's views stage runs flow/views.tcl once for each corner, with
-# VIEW_CORNER (SS, TT or FF), VIEW_LIB and VIEW_LEF naming the files to write.
+#   TOP, STAGE, THREADS, PLATFORM_DIR, PYTHON
+# The views stage runs flow/views.tcl once for each corner, with VIEW_CORNER
+# (SS, TT or FF), VIEW_LIB and VIEW_LEF naming the files to write.
 previous_floorplan :=
 previous_place := floorplan
 previous_cts := place
@@ -107,39 +108,70 @@ previous_route := cts
 previous_final := route
 
 TILE_DIR := $(BUILD)/tile
-TILE_ABSTRACT := $(TILE_DIR)/tile.lef
+TILE_PLAN := $(TILE_DIR)/tile.plan
 TILE_VIEWS := $(TILE_DIR)/views
 TILE_LEF := $(TILE_VIEWS)/bcg_tile.lef
 TILE_LIB_SS := $(TILE_VIEWS)/bcg_tile_SS.lib
 TILE_LIB_TT := $(TILE_VIEWS)/bcg_tile_TT.lib
 TILE_LIB_FF := $(TILE_VIEWS)/bcg_tile_FF.lib
+TILE_LATENCY := $(TILE_DIR)/clock_latency.txt
 TILE_GDS := $(TILE_DIR)/final.gds
-TILE_VIEW_FILES := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
 
-stage_script = flow/$(2).tcl
-FLOW_STAGE_SCRIPTS := $(foreach stage,$(STAGES) views,flow/$(stage).tcl)
-FLOW_SHARED = $(filter-out $(FLOW_STAGE_SCRIPTS) flow/check_floorplan.py flow/picture.tcl,$(wildcard flow/*.tcl flow/*.py))
+VIEW_CORNERS := SS TT FF
+VIEW_DIR_tile := $(TILE_VIEWS)
+VIEW_DIR_cluster := $(BUILD)/cluster/views
+# view_files(level): everything that the views sessions of a level write
+view_files = $(VIEW_DIR_$(1))/$(TOP_$(1)).lef $(VIEW_DIR_$(1))/$(TOP_$(1)).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR_$(1))/$(TOP_$(1))_$(corner).lib $(VIEW_DIR_$(1))/$(TOP_$(1))_$(corner).spef) \
+  $(foreach mode,$(MODES),$(VIEW_DIR_$(1))/$(TOP_$(1))_$(mode).sdc)
+TILE_VIEW_FILES := $(call view_files,tile)
+CLUSTER_VIEW_FILES := $(call view_files,cluster)
+
+# Scripts of a stage: its two stage scripts, setup.tcl and the helpers that
+# these name as $flow_dir/FILE, two levels deep
+flow_named = $(patsubst $$flow_dir/%,flow/%,$(shell grep -ohE '[$$]flow_dir/[a-z_]+[.](tcl|py)' $(1) /dev/null))
+flow_first = flow/$(2).tcl flow/$(2)_$(1).tcl flow/setup.tcl flow/plan_file.py
+stage_files = $(sort $(call flow_first,$(1),$(2)) $(call flow_named,$(call flow_first,$(1),$(2))) \
+  $(call flow_named,$(call flow_named,$(call flow_first,$(1),$(2)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) views,$(eval STAGE_FILES_$(level)_$(stage) := $(call stage_files,$(level),$(stage)))))
 
 stage_environment = DESIGN=$(1) TOP=$(TOP_$(1)) STAGE=$(2) OUT_DIR=$(BUILD)/$(1) \
   NETLIST=$(BUILD)/$(1)/synth.v SDC=$(SDC_func_$(1)) SDC_SHIFT=$(SDC_shift_$(1)) SDC_CAPTURE=$(SDC_capture_$(1)) \
-  RTL_DIR=rtl TILE_DIR=$(TILE_DIR) $(if $(wildcard $(TILE_LIB_SS)),TILE_LIB=$(TILE_LIB_SS))
+  RTL_DIR=rtl PYTHON=$(PYTHON) TILE_DIR=$(TILE_DIR) \
+  $(if $(filter cluster,$(1)),TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB_SS) TILE_LIB_SS=$(TILE_LIB_SS))
 
-# The cluster places the tile by its abstract, and takes its timing view once there is one
-stage_inputs = $(BUILD)/$(1)/$(if $(previous_$(2)),$(previous_$(2)).odb,synth.v) \
-  $(if $(filter cluster,$(1)),$(TILE_ABSTRACT) $(wildcard $(TILE_LIB_SS))$(if $(filter final,$(2)), $(TILE_GDS)))
+# Every stage of the cluster places the tile by the abstract of its views
+# and times it by its SS and FF models; the clock tree balances against the
+# tile's latency, and the final GDS takes the tile's
+TILE_FOR_CLUSTER := $(TILE_PLAN) $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_LATENCY)
+tile_inputs = $(if $(filter cluster,$(1)),$(TILE_FOR_CLUSTER)$(if $(filter final views,$(2)), $(TILE_GDS)))
+stage_inputs = $(BUILD)/$(1)/$(if $(previous_$(2)),$(previous_$(2)).odb,synth.v) $(call tile_inputs,$(1),$(2))
+
+# A stage whose checks fail exits non-zero after writing its database. The
+# database is kept as STAGE.failed.odb, so that make redoes the stage and no
+# later stage starts from it; the DEF and the reports stay in place for
+# sign-off and for the diagnosis.
+# run_stage(level, stage, environment)
+define run_stage
+$(call stage_environment,$(1),$(2)) $(3) \
+  $(PNR_RUN) $(PNR_RECORD) $(4).run.json -log $(4).log flow/$(2).tcl \
+  || { status=$$?; if [ -f $(BUILD)/$(1)/$(2).odb ]; then mv -f $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).failed.odb; \
+       echo "make: the $(2) stage of the $(1) failed (exit $$status); its database is kept as $(BUILD)/$(1)/$(2).failed.odb, see $(4).log" >&2; fi; \
+       exit $$status; }
+endef
 
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: FORCE $(call stage_inputs,$(1),$(2))
-	@[ -f $(call stage_script,$(1),$(2)) ] || { echo "make: $(call stage_script,$(1),$(2)) does not exist yet, so the $(2) stage of the $(1) cannot run" >&2; exit 1; }
-	$$(call stamp,"$$(TOOL_VERSIONS)" "$$(PLATFORM_DIR)",$(call stage_script,$(1),$(2)) $$(FLOW_SHARED) $$(SDC_FILES_$(1)) $(call stage_inputs,$(1),$(2)))
+	@for file in $(call flow_first,$(1),$(2)); do [ -f $$$$file ] || { echo "make: $$$$file does not exist yet, so the $(2) stage of the $(1) cannot run" >&2; exit 1; }; done
+	$$(call stamp,"$$(TOOL_VERSIONS)" "$$(PLATFORM_DIR)",$$(STAGE_FILES_$(1)_$(2)) $$(SDC_FILES_$(1)) $(call stage_inputs,$(1),$(2)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
-	$(call stage_environment,$(1),$(2)) \
-	  $$(PNR_RUN) $$(PNR_RECORD) $(BUILD)/$(1)/$(2).run.json -log $(BUILD)/$(1)/$(2).log $(call stage_script,$(1),$(2))
-	@[ -f $$@ ] || { echo "make: $(call stage_script,$(1),$(2)) ended without writing $$@" >&2; exit 1; }
+	rm -f $(BUILD)/$(1)/$(2).failed.odb
+	$$(call run_stage,$(1),$(2),,$(BUILD)/$(1)/$(2))
+	@[ -f $$@ ] || { echo "make: flow/$(2).tcl ended without writing $$@" >&2; exit 1; }
 
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb
-	@[ -f $$@ ] || { echo "make: $(call stage_script,$(1),$(2)) wrote no $$@" >&2; exit 1; }
+	@[ -f $$@ ] || { echo "make: flow/$(2).tcl wrote no $$@" >&2; exit 1; }
 
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
@@ -147,24 +179,54 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-$(TILE_ABSTRACT): $(BUILD)/tile/place.odb
-	@[ -f $@ ] || { echo "make: $(call stage_script,tile,place) wrote no $@" >&2; exit 1; }
+# Files that the tile's stages write beside their databases
+$(TILE_PLAN): $(BUILD)/tile/floorplan.odb
+	@[ -f $@ ] || { echo "make: the tile's floorplan wrote no $@" >&2; exit 1; }
 
-# Block views of the tile for the cluster, one session for each corner
-$(BUILD)/tile/views.stamp: FORCE $(BUILD)/tile/final.odb
-	@[ -f flow/views.tcl ] || { echo "make: flow/views.tcl does not exist yet, so the tile's views cannot be written" >&2; exit 1; }
-	$(call stamp,"$(TOOL_VERSIONS)" "$(PLATFORM_DIR)",flow/views.tcl $(FLOW_SHARED) $(SDC_FILES_tile) $(BUILD)/tile/final.odb)
+$(TILE_LATENCY) $(TILE_GDS): $(BUILD)/tile/final.odb
+	@[ -f $@ ] || { echo "make: the tile's final stage wrote no $@" >&2; exit 1; }
 
-$(TILE_VIEW_FILES) &: $(BUILD)/tile/views.stamp
-	mkdir -p $(TILE_VIEWS)
-	for corner in SS TT FF; do \
-	  $(call stage_environment,tile,views) \
-	    VIEW_CORNER=$$corner VIEW_LIB=$(TILE_VIEWS)/bcg_tile_$$corner.lib VIEW_LEF=$(TILE_LEF) \
-	    $(PNR_RUN) $(PNR_RECORD) $(TILE_VIEWS)/$$corner.run.json -log $(TILE_VIEWS)/$$corner.log flow/views.tcl; \
+# Block views, one session for each corner, from the final layout
+define view_rules
+$(BUILD)/$(1)/views.stamp: FORCE $(BUILD)/$(1)/final.odb $(call tile_inputs,$(1),views)
+	@for file in $(call flow_first,$(1),views); do [ -f $$$$file ] || { echo "make: $$$$file does not exist yet, so the views of the $(1) cannot be written" >&2; exit 1; }; done
+	$$(call stamp,"$$(TOOL_VERSIONS)" "$$(PLATFORM_DIR)",$$(STAGE_FILES_$(1)_views) $$(SDC_FILES_$(1)) $(BUILD)/$(1)/final.odb $(call tile_inputs,$(1),views))
+
+$$(call view_files,$(1)) &: $(BUILD)/$(1)/views.stamp
+	mkdir -p $(VIEW_DIR_$(1))
+	for corner in $(VIEW_CORNERS); do \
+	  $$(call run_stage,$(1),views,VIEW_CORNER=$$$$corner VIEW_LIB=$(VIEW_DIR_$(1))/$(TOP_$(1))_$$$$corner.lib VIEW_LEF=$(VIEW_DIR_$(1))/$(TOP_$(1)).lef,$(VIEW_DIR_$(1))/$$$$corner); \
 	done
+	@missing=""; for file in $$(call view_files,$(1)); do [ -f $$$$file ] || missing="$$$$missing $$$$file"; done; \
+	  [ -z "$$$$missing" ] || { echo "make: the views of the $(1) lack$$$$missing" >&2; exit 1; }
 
-.PHONY: views-tile
-views-tile: $(TILE_VIEW_FILES)
+.PHONY: views-$(1)
+views-$(1): $$(call view_files,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# Hand-off: GDS, abstract, timing models, netlist, parasitics, constraints
+# and scan chains of both levels
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES_tile := $(TILE_GDS) $(TILE_VIEW_FILES) $(BUILD)/tile/scan_chains.txt
+HANDOFF_FILES_cluster := $(BUILD)/cluster/final.gds $(CLUSTER_VIEW_FILES) $(BUILD)/cluster/scan_chains.txt
+
+$(BUILD)/cluster/final.gds: $(BUILD)/cluster/final.odb
+	@[ -f $@ ] || { echo "make: the cluster's final stage wrote no $@" >&2; exit 1; }
+
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/scan_chains.txt): $(BUILD)/%/scan_chains.txt: $(BUILD)/%/place.odb
+	@[ -f $@ ] || { echo "make: the placement of the $* wrote no $@" >&2; exit 1; }
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES_tile) $(HANDOFF_FILES_cluster)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster
+	$(foreach level,$(LEVELS),cp $(filter-out %/final.gds %/scan_chains.txt,$(HANDOFF_FILES_$(level))) $(HANDOFF)/$(level)/;)
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(TOP_$(level)).gds;)
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/scan_chains.txt $(HANDOFF)/$(level)/$(TOP_$(level))_scan_chains.txt;)
+	cd $(HANDOFF) && sha256sum */* > manifest.sha256
+	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && ls -l */*
 
 # Sign-off: every level from its final layout, the tile first, since the
 # cluster's check of its levels reads the tile's own run
@@ -191,11 +253,18 @@ early-cluster: $(EARLY_cluster)
 
 early: early-tile early-cluster
 
-# Floorplan and scan targets of the placed tile
-.PHONY: check-floorplan-tile
-check-floorplan-tile: $(BUILD)/tile/place.odb
+# Floorplan and scan targets: the tile as placed, the cluster as routed
+CHECK_STAGE_tile ?= place
+CHECK_STAGE_cluster ?= final
+
+define check_floorplan_rule
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(BUILD)/$(1)/$(CHECK_STAGE_$(1)).odb
 	@[ -f flow/check_floorplan.py ] || { echo "make: flow/check_floorplan.py does not exist yet" >&2; exit 1; }
-	DESIGN=tile OUT_DIR=$(BUILD)/tile $(PYTHON) flow/check_floorplan.py $(BUILD)/tile/place.def
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) TILE_LEF=$(TILE_LEF) $(PYTHON) flow/check_floorplan.py $(BUILD)/$(1)/$(CHECK_STAGE_$(1)).def
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_floorplan_rule,$(level))))
 
 # The quick test of every landing. Each step runs, whatever came before, and
 # the last line counts them.

@@ -22,7 +22,11 @@ TILE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
 # The rails of the south arm's top row reach this far past its edge.
 RAIL_LAYERS = {"M1", "M2"}
 RAIL_OVERHANG = 0.023
-STRAP_CLEARANCE = 0.024
+
+# The pin strips open this far past their end pins: the obstruction beyond
+# stands for wide metal, and the kit's spacing to it is 0.072 um. At 0.05 um
+# the top's router left a marker at both ends of both strips of every tile.
+STRIP_MARGIN = 0.072
 
 
 def clip(rect, box):
@@ -88,8 +92,10 @@ def main():
                 south_pins.append((x0, x1))
     if not west_pins or not south_pins:
         sys.exit("abstract_l: no SRAM port pins on the notch's edges")
-    west_strip = (west - args.depth, min(y for y, _ in west_pins) - 0.05, west, max(y for _, y in west_pins) + 0.05)
-    south_strip = (min(x for x, _ in south_pins) - 0.05, south - args.depth, max(x for _, x in south_pins) + 0.05, south)
+    west_strip = (west - args.depth, min(y for y, _ in west_pins) - STRIP_MARGIN, west,
+                  max(y for _, y in west_pins) + STRIP_MARGIN)
+    south_strip = (min(x for x, _ in south_pins) - STRIP_MARGIN, south - args.depth,
+                   max(x for _, x in south_pins) + STRIP_MARGIN, south)
 
     width, height = (float(value) for value in re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups())
     band = args.edge_detail
@@ -115,8 +121,13 @@ def main():
             rects = [part for rect in rects for part in subtract(rect, west_strip)]
         if layer == "M5":
             rects = [part for rect in rects for part in subtract(rect, south_strip)]
+            # The straps in the strip are obstructed as drawn: the top's router
+            # keeps the spacing to wide metal from them itself. A margin beyond
+            # that took the global router's last track from the pins beside a
+            # strap where the top's M7 strap passes above (overflow 2 at
+            # column 0 of the cluster).
             for low, high in straps:
-                part = clip((low - STRAP_CLEARANCE, south_strip[1], high + STRAP_CLEARANCE, south), south_strip)
+                part = clip((low, south_strip[1], high, south), south_strip)
                 if part:
                     rects.append(part)
         output.append(f"    LAYER {layer} ;")

@@ -28,6 +28,7 @@ CHANNEL_MAX = 12.0
 CHAIN_BALANCE = 0.10
 TILE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REPEATERS = re.compile(r"^(BUF|HB|INV)")
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 
@@ -344,7 +345,18 @@ class Def:
                     self.shapes.append((net, special, layer, tuple(self.um(v) for v in box)))
                 last = (x, y)
             elif tokens[index] == "RECT":
-                raise CheckError(f"net {net}: RECT in a path is not handled")
+                # A patch of the router, relative to the last point, on the path's layer
+                if last is None or tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                    raise CheckError(f"net {net}: bad RECT")
+                dx0, dy0, dx1, dy1 = (int(value) for value in tokens[index + 2:index + 6])
+                box = (last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1)
+                self.shapes.append((net, special, layer, tuple(self.um(v) for v in box)))
+                index += 7
+            elif tokens[index] == "VIRTUAL":
+                corner, index = points(tokens, index + 1)
+                last = (int(corner[0][0]), int(corner[0][1]))
+            elif tokens[index] == "MASK":
+                index += 2
             else:
                 via = tokens[index]
                 if via not in self.vias:
@@ -498,17 +510,36 @@ def check_chains(report, design, chain_file, count):
                  set(listed) == scan_cells and len(listed) == len(set(listed)) and not plain_flops,
                  f"{len(listed)} chained of {len(scan_cells)} scan flops, {len(plain_flops)} flops without scan")
 
-    # Stitching as listed: scan_in to the first SI, each QN to the next SI
+    # Stitching as listed: scan_in to the first SI, each QN to the next SI.
+    # After the clock tree, repairs may put buffers or pairs of inverters into
+    # a link; the link is followed back through them, and must keep its
+    # polarity.
     pin_net = {}
     for net, connections in design.nets.items():
         for inst, pin in connections:
             pin_net[(plain(inst), pin)] = net
+    driven = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            master = design.components.get(inst, ("",))[0]
+            if pin == "Y" and REPEATERS.match(master) and (plain(inst), "A") in pin_net:
+                driven[net] = (pin_net[(plain(inst), "A")], master.startswith("INV"))
+
+    def source(net):
+        inverted = False
+        seen = set()
+        while net in driven and net not in seen:
+            seen.add(net)
+            net, inverting = driven[net]
+            inverted ^= inverting
+        return None if inverted else net
+
     broken = []
     for index, chain in enumerate(chains):
         previous = chain["in"]
         port_net = pin_net.get(("PIN", previous))
         for cell in chain["cells"]:
-            net = pin_net.get((cell, "SI"))
+            net = source(pin_net.get((cell, "SI")))
             expected = port_net if previous == chain["in"] else pin_net.get((previous, "QN"))
             if net is None or net != expected:
                 broken.append(f"chain {index} at {cell}")

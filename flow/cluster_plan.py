@@ -13,10 +13,18 @@ Y_GRID = 2.16
 VERTICAL_CHANNEL = 10.0
 CENTRAL_CHANNEL = 10.0
 BORDER = 6.0
+
+# The south border holds the stream unit, the ring node and the scalar unit,
+# and carries the first row's shared buses (load, scalar, control, scan
+# strings) and its unload buses along the tiles' south edges.
+SOUTH_BORDER = 16.0
 BUMP_PITCH = 50.0
 
 COLUMNS = 4
 ROWS = 2
+
+# Rows stop this far short of a tile's box
+ROW_HALO = 0.54
 
 
 def snap_up(value, grid):
@@ -36,6 +44,7 @@ def main():
     parser.add_argument("--units", required=True)
     parser.add_argument("--density", type=float, default=0.35)
     parser.add_argument("--ring-density", type=float, default=0.6)
+    parser.add_argument("--south-border", type=float, default=SOUTH_BORDER)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -48,13 +57,14 @@ def main():
     central = snap_up(CENTRAL_CHANNEL, Y_GRID)
     border_x = snap_up(BORDER, X_GRID)
     border_y = snap_up(BORDER, Y_GRID)
+    south_y = snap_up(args.south_border, Y_GRID)
     width = 2 * border_x + COLUMNS * tile_width + (COLUMNS - 1) * vertical
-    height = 2 * border_y + ROWS * tile_height + central
+    height = south_y + border_y + ROWS * tile_height + central
 
     plan = [("die", 0, 0, f"{width:.3f}", f"{height:.3f}"),
             ("tile_size", f"{tile_width:.3f}", f"{tile_height:.3f}")]
     column_x = [border_x + column * (tile_width + vertical) for column in range(COLUMNS)]
-    row_y = [border_y + row * (tile_height + central) for row in range(ROWS)]
+    row_y = [south_y + row * (tile_height + central) for row in range(ROWS)]
     for index in range(COLUMNS * ROWS):
         column, row = tile_place(index)
         plan.append(("tile", index, column, row, f"{column_x[column]:.3f}", f"{row_y[row]:.3f}"))
@@ -71,37 +81,34 @@ def main():
     y0 = row_y[0] + tile_height
     plan.append(("channel", "central", 0, f"{y0:.3f}", f"{width:.3f}", f"{y0 + central:.3f}"))
 
-    # Regions in the channels are kept sparse: the channels also carry the
-    # wires between tiles, and a dense unit in a 10 um strip overflows its
+    # Regions are kept sparse: the border and the channels also carry the
+    # wires between tiles, and a dense unit in a narrow strip overflows its
     # own horizontal tracks.
     density = args.density
-    central_y0 = row_y[0] + tile_height
 
-    # Scalar unit in the central channel from column 0, where it watches the
-    # column-0 link between tiles 7 and 0
-    scalar_length = unit_area.get("scalar", 0.0) / density / central
-
-    # Stream unit in the central channel over the middle vertical channel: it
-    # faces the second row's load and unload pins there, and reaches the first
-    # row's and the south ports down the middle channel. The south border, at
-    # 6 um, cannot carry four tiles' unload buses beside the unit.
-    middle_x0 = column_x[1] + tile_width
-    middle_x1 = middle_x0 + vertical
-    middle = (middle_x0 + middle_x1) / 2
-    stream_length = min(unit_area.get("stream", 0.0) / density / central, width - 2 * border_x)
+    # Stream unit in the south border under the middle channel, beside its
+    # ports: its 256 data wires stay in the border, and the second row's
+    # unload buses come down the middle channel into it. The ring node, on the
+    # slow ring clock and packed tighter, stands west of it beside its own
+    # ports. Both keep clear of the tiles' boxes.
+    middle = column_x[1] + tile_width + vertical / 2
+    unit_height = south_y - ROW_HALO
+    stream_length = unit_area.get("stream", 0.0) / density / unit_height
     stream_x0 = middle - stream_length / 2
-    plan.append(("region", "stream", f"{stream_x0:.3f}", f"{central_y0:.3f}",
-                 f"{middle + stream_length / 2:.3f}", f"{central_y0 + central:.3f}"))
+    stream_x1 = middle + stream_length / 2
+    plan.append(("region", "stream", f"{stream_x0:.3f}", 0, f"{stream_x1:.3f}", f"{unit_height:.3f}"))
+    ring_x0 = stream_x0 - unit_area.get("ring", 0.0) / args.ring_density / unit_height
+    plan.append(("region", "ring", f"{ring_x0:.3f}", 0, f"{stream_x0:.3f}", f"{unit_height:.3f}"))
 
-    # The scalar unit ends a channel width short of the stream unit.
-    scalar_x1 = min(border_x + scalar_length, stream_x0 - vertical)
-    plan.append(("region", "scalar", f"{border_x:.3f}", f"{central_y0:.3f}", f"{scalar_x1:.3f}",
-                 f"{central_y0 + central:.3f}"))
-
-    # Ring node at the foot of the middle channel, beside its ports. It runs
-    # on the slow ring clock, so it is packed tighter than the core's units.
-    ring_height = min(unit_area.get("ring", 0.0) / args.ring_density / vertical, tile_height)
-    plan.append(("region", "ring", f"{middle_x0:.3f}", 0, f"{middle_x1:.3f}", f"{ring_height:.3f}"))
+    # Scalar unit in the south border west of the ring node. The central
+    # channel, 10.8 um under the 12 um limit, holds the north-south link
+    # stages and the clock spine and faces the second row's shared pins; with
+    # the scalar unit in it, global routing stayed one or two tracks short
+    # there wherever the unit stood. From the border the broadcast reaches
+    # the first row's pins directly and the second row's beside the stream
+    # buses; the column-0 link that it watches is a register away.
+    scalar_length = unit_area.get("scalar", 0.0) / density / unit_height
+    plan.append(("region", "scalar", f"{ring_x0 - scalar_length:.3f}", 0, f"{ring_x0:.3f}", f"{unit_height:.3f}"))
 
     # Pins: links at their tiles' own link pins, streams and ring in the
     # south middle, clocks, resets, test and scan at the central channel.
@@ -113,10 +120,13 @@ def main():
         y0, y1 = row_y[row], row_y[row] + south
         plan.append(("pins", "left", f"{y0:.3f}", f"{y1:.3f}", f"halo_w{row}_*", f"row{row}_in_*"))
         plan.append(("pins", "right", f"{y0:.3f}", f"{y1:.3f}", f"halo_e{row}_*", f"row{row}_out_*"))
-    stream_x0 = column_x[1] + west
-    stream_x1 = column_x[2]
-    plan.append(("pins", "bottom", f"{stream_x0:.3f}", f"{stream_x1:.3f}", "s_axis_*", "m_axis_*", "ring_in_*",
-                 "ring_out_*"))
+
+    # The stream and ring ports share the south edge between the halo spans
+    # of columns 1 and 2, each part beside its unit.
+    free_x0, free_x1 = column_x[1] + west, column_x[2]
+    split = min(max(stream_x0, free_x0), free_x1)
+    plan.append(("pins", "bottom", f"{free_x0:.3f}", f"{split:.3f}", "ring_in_*", "ring_out_*"))
+    plan.append(("pins", "bottom", f"{split:.3f}", f"{free_x1:.3f}", "s_axis_*", "m_axis_*"))
     y0 = row_y[0] + tile_height
     plan.append(("pins", "left", f"{y0:.3f}", f"{y0 + central:.3f}", "clk", "rst_n", "ring_clk", "ring_rst_n",
                  "scan_clk*", "test_mode", "scan_en", "scan_in*", "scan_out*"))

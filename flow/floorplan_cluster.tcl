@@ -131,6 +131,31 @@ if {$placed != 32} {
   error "placed $placed SRAMs, not 32"
 }
 
+# The nets between a tile and its SRAMs stay unbuffered. The notch has no
+# rows, so a repair buffer on one of them lands in the nearest channel and
+# pulls the net out of the notch: placement buffered 2,220 of them, and their
+# wires overflowed the notches' edges. The tile registers every SRAM port,
+# and the clock lead covers the SRAMs' hold.
+set sram_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "bcg_tile"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq "bcg_tile"} {
+        $net setDoNotTouch 1
+        incr sram_nets
+      }
+    }
+  }
+}
+puts "nets between tiles and SRAMs kept unbuffered: $sram_nets"
+
 # Rows stay clear of the tiles' whole boxes, notches included. Channels are
 # 10 um wide, so their rows keep most of it.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -14,6 +14,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/clock_cluster.tcl
 
 set out_dir [require_env OUT_DIR]
 set sdc [require_env SDC]
@@ -56,7 +57,42 @@ set sync_paths {}
 foreach {module path} [exec python3 $flow_dir/units.py --rtl-dir $rtl_dir --top bcg_cluster --find sync_cell] {
   lappend sync_paths $path
 }
-scan_stitch 8 16 scan_en $out_dir/scan_chains.txt $sync_paths vertical
+
+# No chain starts on a flop of the ring domain. In the test modes the ring
+# branch runs on scan_clk0 but, balanced against the tiles, about 100 ps
+# after the mean arrival that the scan-in ports count from, so a first flop
+# there misses hold from the port. The port path cannot be delayed either:
+# in functional mode it crosses into ring_clk under a bound of one core
+# period that the port's own budget nearly fills. A core flop opens the chain
+# instead, and the hop into the ring domain inside the chain, bounded from
+# its launching flop, takes the hold delay.
+set muxes [clock_muxes {clk ring_clk} {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
+set ring_flops [dict create]
+set nets [list [[[$block findInst [dict get $muxes ring]] findITerm Y] getNet]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        dict set ring_flops [$inst getName] 1
+      } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set nets $next
+}
+puts "ring-domain flops kept from the chains' first places: [dict size $ring_flops]"
+
+scan_stitch 8 16 scan_en $out_dir/scan_chains.txt $sync_paths vertical $ring_flops
 
 detailed_placement
 

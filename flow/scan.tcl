@@ -187,8 +187,9 @@ proc remove_constant_driver_if_unused {net} {
 # equal chains, wires SI to the previous flop's QN, and writes the chain
 # definition. Chains use ports scan_in[first..] and scan_out[first..]. Bands
 # run across the direction in which wires may cross macros: vertical bands
-# at a top whose blocks leave only a vertical layer free over them.
-proc scan_stitch {chain_count first_port scan_enable chain_file sync_paths {direction horizontal}} {
+# at a top whose blocks leave only a vertical layer free over them. No chain
+# starts on a flop named in not_first (a dict of instance names).
+proc scan_stitch {chain_count first_port scan_enable chain_file sync_paths {direction horizontal} {not_first {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set band [microns 2.16]
@@ -225,6 +226,19 @@ proc scan_stitch {chain_count first_port scan_enable chain_file sync_paths {dire
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
     set members [lmap entry [lrange $flops $start [expr {$start + $length - 1}]] {lindex $entry 2}]
     incr start $length
+
+    # Move the nearest flop that may open the chain to its front
+    set index 0
+    while {$index < $length && [dict exists $not_first [[lindex $members $index] getName]]} {
+      incr index
+    }
+    if {$index == $length} {
+      error "chain $chain holds only flops that may not start it"
+    }
+    if {$index > 0} {
+      set keep [lindex $members $index]
+      set members [linsert [lreplace $members $index $index] 0 $keep]
+    }
 
     # Move a synchronizer's first stage away from the end of the chain
     set last [expr {$length - 1}]

@@ -26,6 +26,13 @@ NOTCH_EAST_MARGIN = 0.48
 REGION_MARGIN = 0.02
 PORT_STRIP = 3.0
 
+# Vector memory pins (M5, 0.024 um wide) against the 0.12 um M5 straps: the
+# kit's spacing to metal wider than 0.025 um is 0.072 um, so a pin's centre
+# stays at least 0.072 + 0.012 um from a strap's edge.
+PIN_WIDTH = 0.024
+WIDE_SPACING = 0.072
+STRAP_CLEARANCE = WIDE_SPACING + PIN_WIDTH / 2
+
 
 def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
@@ -168,7 +175,8 @@ def port_map(slot):
 
 
 def free(position, blocked, clearance):
-    return all(position < low - clearance or position > high + clearance for low, high in blocked)
+    # A track exactly at the clearance is legal, so rounding must not lose it.
+    return all(position <= low - clearance + 1e-6 or position >= high + clearance - 1e-6 for low, high in blocked)
 
 
 def make_pins(args):
@@ -194,7 +202,7 @@ def make_pins(args):
     tracks = []
     position = snap_up(west + 0.5, TRACK) + 0.012
     while position < width - 0.5:
-        if free(position, blocked, 0.06):
+        if free(position, blocked, STRAP_CLEARANCE):
             tracks.append(position)
         position += TRACK
     tracks.sort(key=lambda t: abs(t - gap))
@@ -208,7 +216,7 @@ def make_pins(args):
         y = [float(row[4]) for row in plan["sram"] if row[0] == slot][0]
         order += sorted(port_map(slot), key=lambda pair: -(y + vec[2][pair[1]][1]) if slot != "vec2" else y + vec[2][pair[1]][1])
     for (port, pin), x in zip(order, tracks):
-        pins.append((port, "M5", x, south - args.depth / 2, 0.024, args.depth))
+        pins.append((port, "M5", x, south - args.depth / 2, PIN_WIDTH, args.depth))
     write_plan(args.out, [("pin", port, layer, f"{x:.3f}", f"{y:.3f}", f"{w:.3f}", f"{h:.3f}")
                           for port, layer, x, y, w, h in pins])
 

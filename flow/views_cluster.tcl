@@ -1,41 +1,105 @@
-# The cluster's hand-off views beside its GDS: netlist, parasitics and the
-# constraints of each mode as the routed layout resolves them.
-#   OUT_DIR      build/cluster, with final.odb; the views go to OUT_DIR/views
+# The cluster's hand-off views at one corner: timing model, parasitics,
+# netlist, constraints of each mode and abstract. Each corner gets a session
+# of its own with only its libraries read, since a session with several gives
+# every view the slow clock-to-output.
+#   OUT_DIR      build/cluster, with final.odb
 #   IN_DB        final database (default OUT_DIR/final.odb)
-#   TILE_DIR     build/tile
-#   TILE_LEF     the tile's abstract (default TILE_DIR/views/bcg_tile.lef)
-#   TILE_LIB     the tile's SS timing model
+#   VIEW_CORNER  SS, TT or FF
+#   VIEW_LIB     timing model to write, as OUT_DIR/views/bcg_cluster_CORNER.lib;
+#                the SPEF, netlist and constraints go beside it
+#   VIEW_LEF     abstract to write (OUT_DIR/views/bcg_cluster.lef)
+#   TILE_LIB     the tile's SS timing model; this corner's lies beside it
 #   SDC, SDC_SHIFT, SDC_CAPTURE  constraints of the three modes
 #   THREADS      at most 8
 
-source [file dirname [info script]]/setup.tcl
-
-set out_dir [require_env OUT_DIR]
-set tile_dir [require_env TILE_DIR]
-set view_dir $out_dir/views
+foreach name {OUT_DIR VIEW_CORNER VIEW_LIB VIEW_LEF TILE_LIB SDC SDC_SHIFT SDC_CAPTURE} {
+  if {![info exists ::env($name)]} {
+    error "environment variable $name is not set"
+  }
+}
+set out_dir $::env(OUT_DIR)
+set corner $::env(VIEW_CORNER)
+if {$corner ni {SS TT FF}} {
+  error "VIEW_CORNER is $corner, not SS, TT or FF"
+}
+set view_dir [file dirname $::env(VIEW_LIB)]
 file mkdir $view_dir
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set threads 8
+if {[info exists ::env(THREADS)]} {
+  set threads [expr {min($::env(THREADS), 8)}]
+}
+set_thread_count $threads
 set in_db $out_dir/final.odb
 if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
   set in_db $::env(IN_DB)
 }
-set tile_lef $tile_dir/views/bcg_tile.lef
-if {[info exists ::env(TILE_LEF)] && $::env(TILE_LEF) ne ""} {
-  set tile_lef $::env(TILE_LEF)
+
+# This corner's cells and tile; the SRAMs have a typical view only
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*] {
+      regsub {_SS_} [file tail $file] _${corner}_ twin
+      if {![file exists $platform_dir/lib/NLDM/$twin]} {
+        error "no $corner twin of $file"
+      }
+      read_liberty $platform_dir/lib/NLDM/$twin
+    }
+  }
+}
+foreach master {fakeram7_64x256 fakeregfile_64x64} {
+  read_liberty $platform_dir/lib/NLDM/$master.lib
+}
+set tile_lib [string map [list _SS. _$corner.] $::env(TILE_LIB)]
+if {![file exists $tile_lib]} {
+  error "the tile has no $corner view $tile_lib"
+}
+read_liberty $tile_lib
+read_db $in_db
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+
+# The model's constraints without their driving cells: the model would count
+# the clock pins' driver into every arc, and the chip adds its own.
+set common constraints/cluster_common.sdc
+set model_common $view_dir/model_common.sdc
+set model_sdc $view_dir/model_func.sdc
+foreach {source target} [list $common $model_common $::env(SDC) $model_sdc] {
+  set channel [open $source]
+  set lines {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+      continue
+    }
+    lappend lines [string map [list "source $common" "source $model_common"] $line]
+  }
+  close $channel
+  set channel [open $target w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
 }
 
-read_lef $tile_lef
-read_liberty [require_env TILE_LIB]
-read_db $in_db
 set ::clock_tree_built 1
+read_sdc $model_sdc
 
-# One extraction serves every corner: the kit has one set of rules
+# Parasitics, then the model from them
+set spef $view_dir/bcg_cluster_$corner.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/bcg_cluster.spef
-read_spef $view_dir/bcg_cluster.spef
-write_verilog $view_dir/bcg_cluster.v
+write_spef $spef
+read_spef $spef
+report_checks -path_delay min_max -format end -group_path_count 3
+write_timing_model -library_name bcg_cluster_$corner -cell_name bcg_cluster $::env(VIEW_LIB)
 
-foreach {mode sdc} [list func [require_env SDC] shift [require_env SDC_SHIFT] capture [require_env SDC_CAPTURE]] {
+# Netlist, constraints and abstract; the same at every corner
+write_verilog $view_dir/bcg_cluster.v
+write_sdc $view_dir/bcg_cluster_func.sdc
+foreach {mode name} {shift SDC_SHIFT capture SDC_CAPTURE} {
   set_mode $mode
-  read_sdc $sdc
+  read_sdc $::env($name)
   write_sdc -mode $mode $view_dir/bcg_cluster_$mode.sdc
 }
+write_abstract_lef $::env(VIEW_LEF)
