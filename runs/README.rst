@@ -132,6 +132,51 @@ Every run that decided something has a record here. Figures are the flow's own r
      - 3,353 to 5,596
      -
      -
+   * - R10
+     - tile
+     - route, pins clear of the straps
+     - +54.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 65.3%
+   * - S02
+     - tile
+     - whole sign-off (FAIL: mutants, gate simulation of the shift run, structure, record)
+     - +64.7 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0
+     - 26,172 cells, 4,115 um2
+   * - R11
+     - cluster
+     - global route, 17.28 um south border
+     -
+     -
+     -
+     - 0
+     -
+     - 452.7 x 229.0 um
+   * - R12
+     - cluster
+     - clock tree, chains reordered
+     - +13.0
+     -
+     - -14.9 (SRAM inputs of tiles 4 and 6, FF)
+     -
+     -
+     -
+   * - R13
+     - cluster
+     - detailed route, stopped at extraction
+     -
+     -
+     -
+     - 0
+     - 69 (6 shorts)
+     -
 
 Records
 -------
