@@ -139,5 +139,5 @@ Changes made with the specification
    * - AC-5
      - With the stream unit in the 6 um south border, as the plan placed it, the trial route of the placed cluster overflowed by about 150,000: its 128-bit beat and queue registers do not fit a 6 um strip.
      - serious
-     - The stream unit and the ring node stand in the central channel and at the foot of the middle channel; the stream and ring ports stay on the south edge.
-     - cluster global route (runs R03, R09)
+     - The south border is 17.28 um, and the stream unit, the ring node and the scalar unit stand in it under the middle channel, with the stream and ring ports beside them; the channels between tiles stay at 10.4 and 10.8 um. (Moving the stream unit to the central channel first brought the overflow to 590, then 5,596 with the first row's buses.)
+     - cluster global route with no overflow (runs R03, R09, R11)

@@ -322,7 +322,7 @@ Floorplan
 
 The tile is an L. Its notch, at the north-east corner and about a third of the bounding box, holds the element's four SRAMs, which are instances of the top: there are no rows, no supply grid and no tile wires there, and the tile's abstract obstructs only the L. One FMA lane lies in each arm, the sequencer and the reduction adder sit at the inner corner, each halo FIFO at its edge, and the SRAM port registers line the L's inner edges, so read data travels a few tens of microns. The 64x256 stands in R0 4 um from the west arm and the register files in two columns (two stacked and one), the first mirrored so that both columns' pins face a shared 4 um gap; the notch is then at least 4 + 33.25 + 4 + 8.36 + 4 + 8.36 = 62 um wide and 2 x 28.0 = 56 um tall. Utilization is 58%, measured over the L alone.
 
-The cluster is a rectangle of four tiles across and two rows, with vertical channels and a central channel of at most 12 um and a 6 um border. Tiles stand in R0 in serpentine order: row 0 holds tiles 0 to 3 from west to east, row 1 tiles 7 to 4. East-west link stages sit in the vertical channels, north-south link stages and the scalar unit in the central channel, and the stream unit and ring node at the middle of the south edge. Halo links leave on their own edges, the row chains enter west and leave east, the column chains enter north and leave south, and clocks, reset and scan enter on the west at the central channel, where the clock spine starts.
+The cluster is a rectangle of four tiles across and two rows, with vertical channels and a central channel of at most 12 um (10.368 and 10.8 um as built), a 6 um border on the west, north and east, and a 17.28 um border on the south. Tiles stand in R0 in serpentine order: row 0 holds tiles 0 to 3 from west to east, row 1 tiles 7 to 4. East-west link stages sit in the vertical channels and north-south link stages in the central channel. The stream unit, the ring node and the scalar unit stand in the south border under the middle channel: the first row's tiles have their shared, load and unload pins on their south edge, so their buses and the 256 stream wires run there, which a 6 um border could not carry. Halo links leave on their own edges, the row chains enter west and leave east, the column chains enter north and leave south, and clocks, reset and scan enter on the west at the central channel, where the clock spine starts.
 
 The tile's and the cluster's final sizes come from the first synthesis; runs/ records them.
 
