@@ -237,7 +237,33 @@ signoff-tile: final-tile
 signoff-cluster: final-cluster signoff-tile $(TILE_VIEW_FILES)
 	$(SIGNOFF_RUN) signoff/cluster.toml
 
-signoff: signoff-tile signoff-cluster
+# The shift variants judge power and IR drop on the shift run with random
+# chain data
+.PHONY: signoff-tile-shift signoff-cluster-shift
+signoff-tile-shift: signoff-tile
+	$(SIGNOFF_RUN) signoff/tile.toml -D variant=shift --out $(BUILD)/signoff/tile-shift
+
+signoff-cluster-shift: signoff-cluster
+	$(SIGNOFF_RUN) signoff/cluster.toml -D variant=shift --out $(BUILD)/signoff/cluster-shift
+
+# The project's own checks of what sign-off does not measure
+.PHONY: own-tile own-cluster
+own-tile: final-tile
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/tile/final.v
+	$(PYTHON) scripts/chains.py --level tile --chains $(BUILD)/tile/scan_chains.txt $(BUILD)/tile/final.v
+	scripts/shift_sim --top bcg_tile --clock clk@0 --hold test_mode=1 --work $(BUILD)/own/shift_tile $(BUILD)/tile/final.v
+	DESIGN=tile OUT_DIR=$(BUILD)/tile $(PYTHON) flow/check_floorplan.py $(BUILD)/tile/place.def
+
+own-cluster: final-cluster final-tile signoff-tile-shift signoff-cluster-shift
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/cluster/final.v
+	$(PYTHON) scripts/chains.py --level cluster --chains $(BUILD)/cluster/scan_chains.txt $(BUILD)/cluster/final.v $(BUILD)/tile/final.v
+	scripts/shift_sim --top bcg_cluster --work $(BUILD)/own/shift_cluster $(BUILD)/cluster/final.v $(BUILD)/tile/final.v
+	scripts/reset_xcheck --netlist $(BUILD)/cluster/final.v --netlist $(BUILD)/tile/final.v
+	tools/flat_timing.sh
+	$(PYTHON) scripts/ir_sum.py
+	$(MAKE) check-floorplan-cluster
+
+signoff: signoff-tile signoff-cluster signoff-tile-shift signoff-cluster-shift own-tile own-cluster
 
 # Constraints and taps before routing, on every level. A level that is not
 # placed is judged on its synthesized netlist.

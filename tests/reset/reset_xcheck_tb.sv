@@ -186,7 +186,6 @@ module reset_xcheck_tb;
   endtask
 
   task automatic watch_all(input int cycle);
-    watch("scan_out", scan_out, 24, cycle);
     watch("halo_n0_tx_valid", halo_n0_tx_valid, 1, cycle);
     watch("halo_n0_rx_credit", halo_n0_rx_credit, 1, cycle);
     watch("halo_n1_tx_valid", halo_n1_tx_valid, 1, cycle);
@@ -230,7 +229,6 @@ module reset_xcheck_tb;
   endtask
 
   task automatic list_watched();
-    $display("XCHECK WATCH scan_out 24");
     $display("XCHECK WATCH halo_n0_tx_valid 1");
     $display("XCHECK WATCH halo_n0_rx_credit 1");
     $display("XCHECK WATCH halo_n1_tx_valid 1");

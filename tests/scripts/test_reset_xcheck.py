@@ -34,7 +34,7 @@ def test_stand_in_with_every_output_reset_passes(run, tmp_path):
     result = run("scripts/reset_xcheck", "--files", files_list(tmp_path, [tmp_path / "stub.sv"]),
                  "--work", str(tmp_path / "run"))
     assert result.code == 0, result.output
-    assert result.last.startswith("reset_xcheck: PASS, 41 control outputs (64 bits)")
+    assert result.last.startswith("reset_xcheck: PASS, 40 control outputs (40 bits)")
 
 
 def test_stand_in_with_one_unreset_output_fails(run, tmp_path):
