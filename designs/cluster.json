@@ -92,16 +92,17 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=zero_rhs",
+      "+test=zero_rhs +seed=2",
       "+test=diag2",
-      "+test=breakdown",
+      "+test=breakdown +seed=3",
       "+test=nan",
       "+test=omega_zero",
-      "+test=limit",
-      "+test=reset_core",
+      "+test=limit +seed=4",
+      "+test=reset_core +seed=5",
       "+test=reset_ring",
-      "+test=shift",
-      "+test=periodic"
+      "+test=shift +seed=6",
+      "+test=periodic +seed=7",
+      "+test=cases +cases=signed_zero,cancel,tol_infinite,zero_x +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,7 +79,7 @@ A transfer happens in a cycle with ``valid`` and ``ready`` both high; data is 32
      - sends the total; absorbs it when it returns
      - keeps a copy and forwards it
 
-A reduce token crosses a tile from its ``row_in`` (or ``col_in``) transfer to the ``row_out`` (``col_out``) valid in 5 cycles: an input register, the three-stage adder and an output register.
+A reduce token crosses a tile from its ``row_in`` (or ``col_in``) transfer to the ``row_out`` (``col_out``) valid in 5 cycles: an input register, the three-stage adder and an output register. The testbench's ``hop_cycles`` figure measures it on column 3, whose head the testbench plays in the workload run: the cycles from the reduce token's ``col3_in`` transfer to its ``col3_out`` transfer, less one for each of the three link stages on the way, divided by the two tiles and rounded up.
 
 Load stream
 -----------

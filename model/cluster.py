@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-from fp32 import add32, div32, fma32, is_inf, is_nan, is_zero, le32, mul32
+from fp32 import NEGATIVE_ZERO, add32, div32, fma32, is_inf, is_nan, is_zero, le32, mul32
 
 TILES = 8
 POINTS = 64
@@ -82,9 +82,13 @@ BANK_NAMES = {
     SWEEP_CONFIRM: ("rr", None),
 }
 
-# Ring order of each row and column, from the west or north end
+# Ring order of each row and column, from the tile at the ring's input port to the one at its output port
 ROW_RINGS = ((0, 1, 2, 3), (7, 6, 5, 4))
 COLUMN_RINGS = tuple((7 - column, column) for column in range(4))
+RINGS = ROW_RINGS + COLUMN_RINGS
+
+# Local value that a ring's head sends when it sits outside the cluster (the testbench plays it)
+OUTSIDE_LOCAL = NEGATIVE_ZERO
 
 
 def sweep(kind):
@@ -198,29 +202,45 @@ def dot(a, b):
 
 
 def ring_heads(heads, ring, offset):
+    """The ring's head in the cluster, or None when HEADS names none there and the head is outside."""
     chosen = [tile for tile in ring if (heads >> (offset + tile)) & 1]
-    if len(chosen) != 1:
+    if len(chosen) > 1:
         raise ValueError(f"ring {ring} has {len(chosen)} heads in HEADS {heads:#06x}")
-    return chosen[0]
+    return chosen[0] if chosen else None
 
 
-def ring_reduce(values, ring, head):
-    """Reduce lap: the head sends its value and every other node adds its own to what it receives."""
+def ring_laps(values, ring, head):
+    """Reduce and broadcast laps of one ring, as (token leaving the output port in each lap, total).
+
+    A head in the cluster sends its value and every later node adds its own, in ring order through the
+    output port and the chip back to the first tile. A head outside sends OUTSIDE_LOCAL into the input port
+    and broadcasts the sum that comes back out of the output port.
+    """
+    if head is None:
+        total = OUTSIDE_LOCAL
+        for tile in ring:
+            total = add32(total, values[tile])
+        return (total, total), total
     start = ring.index(head)
-    order = ring[start:] + ring[:start]
-    total = values[order[0]]
-    for tile in order[1:]:
+    leaving = values[head]
+    for tile in ring[start + 1:]:
+        leaving = add32(leaving, values[tile])
+    total = leaving
+    for tile in ring[:start]:
         total = add32(total, values[tile])
-    return total
+    return (leaving, total), total
 
 
 @dataclass
 class Allreduce:
+    """One allreduce: the tiles' local values and row totals, the global sum that column 0 carries to the
+    scalar unit, and the two tokens (reduce, broadcast) that leave each ring's output port, rows first."""
     name: str
     bank: int
     local: list
     row_total: list
     total: int
+    tokens: list
 
 
 @dataclass
@@ -395,14 +415,21 @@ class Cluster:
             raise SolveError(f"REDUCE of bank {bank} before any sweep filled it")
         heads = self.problem.heads
         row_total = [None] * TILES
+        tokens = []
         for ring in ROW_RINGS:
-            total = ring_reduce(local, ring, ring_heads(heads, ring, 0))
+            leaving, total = ring_laps(local, ring, ring_heads(heads, ring, 0))
+            tokens.append(leaving)
             for tile in ring:
                 row_total[tile] = total
-        totals = [ring_reduce(row_total, ring, ring_heads(heads, ring, 8)) for ring in COLUMN_RINGS]
-        if len(set(totals)) != 1:
+        totals = []
+        for ring in COLUMN_RINGS:
+            leaving, total = ring_laps(row_total, ring, ring_heads(heads, ring, 8))
+            tokens.append(leaving)
+            totals.append(total)
+        # Columns may differ only in the sign of a zero, where an outside head adds its -0 first
+        if len({total & 0x7FFFFFFF if is_zero(total) else total for total in totals}) != 1:
             raise SolveError("columns disagree on the global sum")
-        return Allreduce(self.bank_names[bank] or f"bank{bank}", bank, local, row_total, totals[0])
+        return Allreduce(self.bank_names[bank] or f"bank{bank}", bank, local, row_total, totals[0], tokens)
 
 
 def scalar_unit(tol2, maxiter, record):

@@ -66,6 +66,26 @@ def test_allreduce_order():
     assert record.row_total[7] == add32(add32(add32(local[5], local[4]), local[7]), local[6])
 
 
+def test_ring_tokens():
+    local = [ONE, BIG, BIG ^ 0x80000000, ONE, TWO, BIG, ONE, BIG ^ 0x80000000]
+    machine = _one_hot_cluster(0x5524)
+    machine.banks = [[value, value] for value in local]
+    record = machine.allreduce(0)
+    row0 = record.row_total[0]
+    row1 = record.row_total[7]
+    # Row 0's head is tile 2, so tiles 2 and 3 add before the port and tiles 0 and 1 after it
+    assert record.tokens[0] == (add32(local[2], local[3]), row0)
+    # Column 0's head is tile 0, the last before col0_out, so its reduce token is its own row total
+    assert record.tokens[2] == (row0, add32(row0, row1))
+
+    outside = _one_hot_cluster(cluster.HEADS_RESET & ~(1 << 12))
+    outside.banks = [[value, value] for value in local]
+    record = outside.allreduce(0)
+    column3 = add32(add32(cluster.OUTSIDE_LOCAL, record.row_total[4]), record.row_total[3])
+    assert record.tokens[5] == (column3, column3)
+    assert record.tokens[2][1] == record.total
+
+
 def test_dot_fold():
     rng = random.Random(5)
     a = [from_float(rng.uniform(-1, 1)) for _ in range(POINTS)]

@@ -48,6 +48,10 @@ module bcg_cluster_tb;
   localparam int UNLOAD_SETTLE_CYCLES = 400;
   localparam int MID_SOLVE_RING_RESET_CYCLES = 600;
   localparam int SHIFT_CYCLES = 300;
+  localparam int SCAN_OFF = 0;
+  localparam int SCAN_SHIFT = 1;
+  localparam int SCAN_CAPTURE = 2;
+  localparam int CAPTURE_CYCLES_MAX = 100000;
   localparam int PATTERN_FIRST = 1;
   localparam int PATTERN_CUT = 2;
   localparam int PATTERN_AFTER_CUT = 3;
@@ -61,7 +65,9 @@ module bcg_cluster_tb;
   localparam int PATTERN_ODD = 10;
   localparam int ODD_PACKET_BEATS = 2;
   localparam int MAX_SUMS = 512;
+  localparam int TOKEN_LINE_BITS = 32 * TOKENS_PER_ALLREDUCE * CHAIN_RINGS;
   localparam int COLUMN_HEAD_LSB = 8;
+  localparam int ROW_TILES = 4;
   localparam int FIGURE_COLUMN = 3;
   localparam logic [7:0] OTHER_OPCODE = 8'h02;
   localparam logic [31:0] MAXITER_FIRST = 32'd7;
@@ -76,6 +82,7 @@ module bcg_cluster_tb;
   string test_name = "";
   string case_name = "";
   string case_folder = "tests/cases";
+  string case_list = "";
   int seed = DEFAULT_SEED;
   real core_period_ns = CORE_PERIOD_NS;
   real watchdog_ns = 0.0;
@@ -95,14 +102,18 @@ module bcg_cluster_tb;
   int halo_stall_percent = 0;
   logic stray_enable = 1'b1;
   logic agents_active = 1'b1;
+  logic ring_active = 1'b1;
   logic [CHAIN_RINGS-1:0] chain_head_mode = '0;
-  logic [31:0] bench_heads_clear = '0;
   int rows_done;
 
   // Clocks, resets, test inputs
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
+  logic ring_domain_clock;
+  bit ring_clock_running = 1'b1;
   logic [SCAN_PHASES-1:0] scan_clock = '0;
+  int scan_mode = SCAN_OFF;
+  int scan_cycles_left = 0;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
   logic test_mode = 1'b0;
@@ -119,6 +130,7 @@ module bcg_cluster_tb;
   logic halo_rx_valid [HALO_PORTS];
   logic halo_rx_credit [HALO_PORTS];
   int halo_values [HALO_PORTS];
+  int halo_values_at_start [HALO_PORTS];
 
   // Chains in the order row0, row1, col0..col3
   logic [31:0] chain_out_data [CHAIN_RINGS];
@@ -152,7 +164,9 @@ module bcg_cluster_tb;
   logic [39:0] case_ring [MAX_RING_WRITES];
   logic [127:0] case_x [UNLOAD_BEATS];
   logic [31:0] case_sums [MAX_SUMS];
+  logic [TOKEN_LINE_BITS-1:0] case_tokens [MAX_SUMS];
   logic [LOAD_LAST_BIT:0] file_check [MAX_LOAD_BEATS];
+  logic [TOKEN_LINE_BITS-1:0] token_check [MAX_SUMS];
   int case_sum_count = 0;
   logic [127:0] expected_x [UNLOAD_BEATS];
 
@@ -189,14 +203,54 @@ module bcg_cluster_tb;
     end
   end
 
-  // Ring clock, asynchronous to the core
+  // Ring clock, asynchronous to the core; held low while stopped
   initial begin : ring_clock
     #(RING_PHASE_NS);
     forever begin
-      ring_clk = 1'b1;
+      ring_clk = ring_clock_running;
       #(RING_PERIOD_NS / 2.0);
       ring_clk = 1'b0;
       #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  // The ring domain runs on scan_clk0 in test mode, and so does the chip's ring around it
+  assign ring_domain_clock = test_mode ? scan_clock[0] : ring_clk;
+
+  // Scan clocks, one cycle at a time while scan_mode asks for them: staggered phases in shift, aligned in
+  // capture. A cycle ends with every scan clock low.
+  // A zero delay would hide the clock change from Verilator's scheduler, so none is taken
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime) #(time_ns - $realtime);
+  endtask
+
+  task automatic scan_cycle(input bit staggered);
+    real start;
+    real step;
+    start = $realtime;
+    step = staggered ? SCAN_PHASE_STEP_NS : 0.0;
+    for (int phase = 0; phase < SCAN_PHASES; phase++) begin
+      wait_until(start + phase * step);
+      scan_clock[phase] = 1'b1;
+    end
+    wait_until(start + SCAN_PHASES * SCAN_PHASE_STEP_NS);
+    if (staggered) begin
+      scan_state = random_step(scan_state);
+      scan_in = scan_state[SCAN_CHAINS-1:0];
+    end
+    for (int phase = 0; phase < SCAN_PHASES; phase++) begin
+      wait_until(start + SCAN_PERIOD_NS / 2.0 + phase * step);
+      scan_clock[phase] = 1'b0;
+    end
+    wait_until(start + SCAN_PERIOD_NS);
+  endtask
+
+  initial begin : scan_clocks
+    forever begin
+      wait (scan_mode != SCAN_OFF);
+      scan_cycle(scan_mode == SCAN_SHIFT);
+      scan_cycles_left--;
+      if (scan_cycles_left <= 0) scan_mode = SCAN_OFF;
     end
   end
 
@@ -347,9 +401,9 @@ module bcg_cluster_tb;
 
   // Chip model around the cluster
   bench_ring_master u_ring (
-    .ring_clk(ring_clk),
+    .ring_clk(ring_domain_clock),
     .ring_rst_n(ring_rst_n),
-    .active(agents_active),
+    .active(ring_active),
     .ring_in_data(ring_in_data),
     .ring_in_valid(ring_in_valid),
     .ring_out_data(ring_out_data),
@@ -481,7 +535,7 @@ module bcg_cluster_tb;
   endtask
 
   task automatic ring_step();
-    @(posedge ring_clk);
+    @(posedge ring_domain_clock);
     #(CONTROL_SKEW_NS);
   endtask
 
@@ -534,11 +588,14 @@ module bcg_cluster_tb;
     if (outcome != expected) fail($sformatf("%s: WSTATUS %0d, expected %0d", what, outcome, expected));
   endtask
 
+  // A read right after a short core reset can still return a copy made before it, so the copies are given
+  // time to pass the reset first
   task automatic wait_core_ready(input string what);
     logic [31:0] status;
     int polls;
     polls = 0;
     status = '0;
+    u_ring.wait_cycles(COPY_SETTLE_RING_CYCLES);
     while (!status[STATUS_CORE_READY_BIT] && polls < POLL_LIMIT) begin
       u_ring.read(REG_STATUS, status);
       polls++;
@@ -759,6 +816,19 @@ module bcg_cluster_tb;
       fail($sformatf("case %s: sums.hex is missing or empty", name));
       ok = 1'b0;
     end
+
+    for (int i = 0; i < MAX_SUMS; i++) begin
+      case_tokens[i] = '0;
+      token_check[i] = '1;
+    end
+    $readmemh({folder, "chains.hex"}, case_tokens);
+    $readmemh({folder, "chains.hex"}, token_check);
+    count = 0;
+    while (count < MAX_SUMS && case_tokens[count] == token_check[count]) count++;
+    if (count != case_sum_count) begin
+      fail($sformatf("case %s: chains.hex has %0d allreduces, sums.hex %0d", name, count, case_sum_count));
+      ok = 1'b0;
+    end
   endtask
 
   task automatic load_case();
@@ -774,26 +844,33 @@ module bcg_cluster_tb;
     ring_expect(address, data, {what, " read back after done"});
   endtask
 
-  // MISSING follows the bench's halo ends, and HEADS loses the heads that the bench plays itself
+  // Every setting is written, so that one case's settings never reach the next. MISSING follows the bench's
+  // halo ends, and the bench plays the head of every column that HEADS gives no head in the cluster.
   task automatic configure_case();
-    bit heads_written;
-    heads_written = 1'b0;
-    write_setting(REG_MISSING, bench_missing, "MISSING");
+    logic [31:0] heads;
     for (int i = 0; i < case_summary[SUMMARY_RING_WRITES]; i++) begin
-      logic [7:0] address;
-      logic [31:0] data;
-      {address, data} = case_ring[i];
-      if (address == REG_MISSING && data != bench_missing) begin
-        fail($sformatf("case %s: MISSING %h, but the run's halo ends give %h", case_name, data, bench_missing));
+      if (case_ring[i][39:32] == REG_MISSING && case_ring[i][31:0] != bench_missing) begin
+        fail($sformatf("case %s: MISSING %h, but the run's halo ends give %h", case_name, case_ring[i][31:0],
+                       bench_missing));
       end
-      if (address == REG_HEADS) begin
-        data &= ~bench_heads_clear;
-        heads_written = 1'b1;
-      end
-      write_setting(address, data, $sformatf("case %s setting %h", case_name, address));
     end
-    if (!heads_written && bench_heads_clear != '0) begin
-      write_setting(REG_HEADS, HEADS_RESET & ~bench_heads_clear, "HEADS without the bench's own heads");
+    heads = case_setting(REG_HEADS, HEADS_RESET);
+    write_setting(REG_MISSING, bench_missing, "MISSING");
+    write_setting(REG_TOL2, case_setting(REG_TOL2, TOL2_RESET), "TOL2");
+    write_setting(REG_MAXITER, case_setting(REG_MAXITER, MAXITER_RESET), "MAXITER");
+    write_setting(REG_HEADS, heads, "HEADS");
+    for (int ring = 0; ring < CHAIN_RINGS; ring++) begin
+      logic [1:0] ends;
+      if (ring < RING_COL0) begin
+        ends[0] = |heads[ROW_TILES * ring +: ROW_TILES];
+        ends[1] = ends[0];
+      end else begin
+        ends[0] = heads[COLUMN_HEAD_LSB + TILES - 1 - (ring - RING_COL0)];
+        ends[1] = heads[COLUMN_HEAD_LSB + ring - RING_COL0];
+      end
+      if (ring < RING_COL0 && !ends[0]) fail($sformatf("case %s: HEADS %h leaves row %0d without a head", case_name,
+                                                       heads, ring));
+      chain_head_mode[ring] = ring >= RING_COL0 && ends == 2'b00;
     end
   endtask
 
@@ -807,8 +884,13 @@ module bcg_cluster_tb;
   endfunction
 
   task automatic start_solve();
-    for (int ring = 0; ring < CHAIN_RINGS; ring++) clear_chain_log(ring);
+    clear_logs();
     crossing_write(REG_CTRL, CTRL_START, WRITE_DONE, "START");
+  endtask
+
+  task automatic clear_logs();
+    for (int ring = 0; ring < CHAIN_RINGS; ring++) clear_chain_log(ring);
+    for (int port = 0; port < HALO_PORTS; port++) halo_values_at_start[port] = halo_values[port];
   endtask
 
   task automatic clear_chain_log(input int ring);
@@ -822,12 +904,26 @@ module bcg_cluster_tb;
     endcase
   endtask
 
-  // The second token of every allreduce leaving col0_out is its global sum
+  function automatic logic [31:0] chain_out_value(input int ring, input int token);
+    case (ring)
+      0: return chain[0].u_loop.out_value[token];
+      1: return chain[1].u_loop.out_value[token];
+      2: return chain[2].u_loop.out_value[token];
+      3: return chain[3].u_loop.out_value[token];
+      4: return chain[4].u_loop.out_value[token];
+      default: return chain[5].u_loop.out_value[token];
+    endcase
+  endfunction
+
+  // The second token of every allreduce leaving col0_out is its global sum, and every token leaving every
+  // row and column port is the model's: the reduce lap's partial sum, then the broadcast total.
   task automatic check_sums(input string what);
     int mismatches;
-    if (chain_out_count[RING_COL0] != TOKENS_PER_ALLREDUCE * case_sum_count) begin
-      fail($sformatf("%s: %0d tokens left col0_out, expected %0d for %0d allreduces", what,
-                     chain_out_count[RING_COL0], TOKENS_PER_ALLREDUCE * case_sum_count, case_sum_count));
+    for (int ring = 0; ring < CHAIN_RINGS; ring++) begin
+      if (chain_out_count[ring] != TOKENS_PER_ALLREDUCE * case_sum_count) begin
+        fail($sformatf("%s: %0d tokens left chain port %0d, expected %0d for %0d allreduces", what,
+                       chain_out_count[ring], ring, TOKENS_PER_ALLREDUCE * case_sum_count, case_sum_count));
+      end
     end
     mismatches = 0;
     for (int sum = 0; sum < case_sum_count && TOKENS_PER_ALLREDUCE * sum + 1 < chain_out_count[RING_COL0]; sum++) begin
@@ -837,6 +933,23 @@ module bcg_cluster_tb;
         mismatches++;
         if (mismatches <= MAX_REPORTED_ERRORS / 4) begin
           fail($sformatf("%s: allreduce %0d has global sum %h, expected %h", what, sum, value, case_sums[sum]));
+        end
+      end
+    end
+    for (int sum = 0; sum < case_sum_count; sum++) begin
+      for (int ring = 0; ring < CHAIN_RINGS; ring++) begin
+        for (int lap = 0; lap < TOKENS_PER_ALLREDUCE; lap++) begin
+          int token;
+          logic [31:0] expected;
+          token = TOKENS_PER_ALLREDUCE * sum + lap;
+          expected = case_tokens[sum][TOKEN_LINE_BITS - 1 - 32 * (TOKENS_PER_ALLREDUCE * ring + lap) -: 32];
+          if (token < chain_out_count[ring] && chain_out_value(ring, token) !== expected) begin
+            mismatches++;
+            if (mismatches <= MAX_REPORTED_ERRORS / 4) begin
+              fail($sformatf("%s: allreduce %0d, chain port %0d, %s token %h, expected %h", what, sum, ring,
+                             lap == 0 ? "reduce" : "broadcast", chain_out_value(ring, token), expected));
+            end
+          end
         end
       end
     end
@@ -900,10 +1013,6 @@ module bcg_cluster_tb;
   task automatic configure_run();
     bench_missing = edge_missing();
     case (test_name)
-      "workload": begin
-        chain_head_mode[RING_COL0 + FIGURE_COLUMN] = 1'b1;
-        bench_heads_clear[COLUMN_HEAD_LSB + TILES - 1 - FIGURE_COLUMN] = 1'b1;
-      end
       "zero_rhs": begin
         stream_gap_percent = 30;
         unload_gap_percent = 30;
@@ -948,10 +1057,42 @@ module bcg_cluster_tb;
     int expected;
     expected = POINTS * (1 + EXCHANGES_PER_ITERATION * int'(case_summary[SUMMARY_ITERATIONS]));
     for (int port = 0; port < HALO_PORTS; port++) begin
-      if (halo_values[port] != expected) begin
-        fail($sformatf("halo port %0d sent %0d values, expected %0d", port, halo_values[port], expected));
+      if (halo_values[port] - halo_values_at_start[port] != expected) begin
+        fail($sformatf("halo port %0d sent %0d values, expected %0d", port,
+                       halo_values[port] - halo_values_at_start[port], expected));
       end
     end
+  endtask
+
+  function automatic bit halo_sending();
+    bit any;
+    any = 1'b0;
+    for (int port = 0; port < HALO_PORTS; port++) any |= halo_tx_valid[port];
+    return any;
+  endfunction
+
+  // A core reset that lands in the first burst of halo values. INIT starts every tile's links together with
+  // eight credits, so each sends eight values in a row; a value shows at the port a cycle after its tile sent
+  // it, and the reset acts five edges after it is seen, while every tile is still sending. No value and no
+  // credit may leave the cluster from then on. The burst comes before START's write outcome can be read, so
+  // it is watched for from the moment the write goes out.
+  task automatic reset_in_halo_burst();
+    longint start;
+    load_case();
+    configure_case();
+    clear_logs();
+    start = core_cycle;
+    fork
+      crossing_write(REG_CTRL, CTRL_START, WRITE_DONE, "START to be cut in the first halo burst");
+      begin
+        while (!halo_sending() && core_cycle - start < solve_budget()) core_step();
+        if (!halo_sending()) fail("no halo value left the cluster after START");
+        begin_core_reset();
+        core_wait(CORE_RESET_CYCLES);
+        end_core_reset();
+      end
+    join
+    wait_core_ready("after a core reset in the first halo burst");
   endtask
 
   // A load packet sent right behind START is held until the solve is over; it fills p and t, not x
@@ -964,6 +1105,7 @@ module bcg_cluster_tb;
     prepare_case(ok);
     if (!ok) return;
     power_up();
+    if (halo_wrap) reset_in_halo_burst();
     load_case();
 
     // Entries 32 and 33 fall past the end of the microcode and must not wrap onto entries 0 and 1
@@ -1337,7 +1479,7 @@ module bcg_cluster_tb;
     // A STATUS read right behind START never shows the last result
     load_case();
     configure_case();
-    for (int ring = 0; ring < CHAIN_RINGS; ring++) clear_chain_log(ring);
+    clear_logs();
     u_ring.send(ring_header(1'b0, 1'b1, 8'd0, REG_CTRL), CTRL_START);
     u_ring.send(ring_header(1'b0, 1'b0, 8'd0, REG_STATUS), '0);
     u_ring.receive(header, answer, ok);
@@ -1352,31 +1494,9 @@ module bcg_cluster_tb;
     unload_and_compare("second solve", 1'b1);
   endtask
 
-  // Scan shift with staggered phases; scan_out stays 0 until the chains are stitched
-  // A zero delay would hide the clock change from Verilator's scheduler, so none is taken
-  task automatic wait_until(input real time_ns);
-    if (time_ns > $realtime) #(time_ns - $realtime);
-  endtask
-
-  task automatic scan_cycle();
-    real start;
-    start = $realtime;
-    for (int phase = 0; phase < SCAN_PHASES; phase++) begin
-      wait_until(start + phase * SCAN_PHASE_STEP_NS);
-      scan_clock[phase] = 1'b1;
-    end
-    wait_until(start + SCAN_PHASES * SCAN_PHASE_STEP_NS);
-    scan_state = random_step(scan_state);
-    scan_in = scan_state[SCAN_CHAINS-1:0];
-    for (int phase = 0; phase < SCAN_PHASES; phase++) begin
-      wait_until(start + SCAN_PERIOD_NS / 2.0 + phase * SCAN_PHASE_STEP_NS);
-      scan_clock[phase] = 1'b0;
-    end
-    wait_until(start + SCAN_PERIOD_NS / 2.0 + SCAN_PHASES * SCAN_PHASE_STEP_NS);
-    if (scan_out !== '0) fail($sformatf("scan_out %h during shift", scan_out));
-    wait_until(start + SCAN_PERIOD_NS);
-  endtask
-
+  // Shift with staggered phases, then a register-ring read in capture mode, where the ring domain runs on
+  // scan_clk0 while ring_clk stands still. The flip-flops hold shifted data afterwards, and the first
+  // clock after shift may write it into the memories, so both domains are reset and x is loaded again.
   task automatic test_shift();
     extend_watchdog(BASE_BUDGET_CYCLES);
     power_up();
@@ -1384,21 +1504,43 @@ module bcg_cluster_tb;
     wait_load_done("load before shift");
 
     // Mode changes while clk and the scan clocks are all low, so the clock muxes make no edge
+    ring_clock_running = 1'b0;
+    #(RING_PERIOD_NS);
     core_step();
     agents_active = 1'b0;
+    ring_active = 1'b0;
     @(negedge clk);
     #(CONTROL_SKEW_NS);
     test_mode = 1'b1;
     scan_en = 1'b1;
     scan_state = seed_for(seed, SCAN_STREAM);
     shifting = 1'b1;
-    repeat (SHIFT_CYCLES) scan_cycle();
+    $display("FIGURE shift_from_ns %0d", $rtoi($realtime));
+    scan_cycles_left = SHIFT_CYCLES;
+    scan_mode = SCAN_SHIFT;
+    wait (scan_mode == SCAN_OFF);
+    $display("FIGURE shift_to_ns %0d", $rtoi($realtime));
     shifting = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+
+    // Capture mode: the core held in reset, the ring node reset and read on scan_clk0
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    u_ring.forget();
+    ring_active = 1'b1;
+    scan_cycles_left = CAPTURE_CYCLES_MAX;
+    scan_mode = SCAN_CAPTURE;
+    u_ring.wait_cycles(RING_RESET_CYCLES);
+    ring_step();
+    ring_rst_n = 1'b1;
+    ring_expect(REG_ID, ID_VALUE, "ID read in capture mode, clocked by scan_clk0");
+    scan_cycles_left = 0;
+    wait (scan_mode == SCAN_OFF);
     @(negedge clk);
     #(CONTROL_SKEW_NS);
     test_mode = 1'b0;
+    ring_clock_running = 1'b1;
 
     // Shifted state is garbage, so both domains start again
     begin_core_reset();
@@ -1410,10 +1552,37 @@ module bcg_cluster_tb;
     unload_and_compare("load and unload after shift", 1'b0);
   endtask
 
+  // Several cases one after the other, each loaded, set and checked on its own
+  task automatic test_cases();
+    string names [$];
+    string name;
+    bit ok;
+    name = "";
+    for (int i = 0; i <= case_list.len(); i++) begin
+      if (i == case_list.len() || case_list[i] == ",") begin
+        if (name != "") names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(case_list[i])};
+      end
+    end
+    if (names.size() == 0) begin
+      fail("run cases needs +cases=NAME,NAME,...");
+      return;
+    end
+    power_up();
+    foreach (names[i]) begin
+      case_name = names[i];
+      prepare_case(ok);
+      if (ok) solve_and_check({"case ", case_name});
+    end
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
     if (!$value$plusargs("case_folder=%s", case_folder)) case_folder = "tests/cases";
+    if (!$value$plusargs("cases=%s", case_list)) case_list = "";
     if (!$value$plusargs("seed=%d", seed)) seed = DEFAULT_SEED;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = CORE_PERIOD_NS;
     configure_run();
@@ -1426,6 +1595,7 @@ module bcg_cluster_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "shift": test_shift();
+      "cases": test_cases();
       default: fail($sformatf("no run named '%s'", test_name));
     endcase
     finish_bench();

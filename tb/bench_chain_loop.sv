@@ -1,6 +1,6 @@
 // Closes one row or column chain of the cluster through the bench, as the chip does.
 // In head mode the bench plays the chip's head of this ring: it starts each allreduce's reduce lap with a
-// local +0 once the rows have finished theirs, turns the returning sum into the broadcast and absorbs it.
+// local -0 once the rows have finished theirs, turns the returning sum into the broadcast and absorbs it.
 module bench_chain_loop (
   input  logic        clk,
   input  longint      cycle,
@@ -33,7 +33,7 @@ module bench_chain_loop (
 
   localparam int PERCENT = 100;
   localparam int HEAD_START_CYCLES = 4;
-  localparam logic [31:0] HEAD_LOCAL_VALUE = 32'h0;
+  localparam logic [31:0] HEAD_LOCAL_VALUE = 32'h80000000;
 
   typedef enum logic [2:0] {
     HEAD_WAIT_ROWS,
