@@ -312,7 +312,7 @@ CHECK_STEPS := \
   "unit-tile|tests/unit/tile/run.sh" \
   "reset-xcheck|scripts/reset_xcheck" \
   "bench-tile|$(SIGNOFF_RUN) signoff/tile.toml --only lock,design,bench" \
-  "bench-cluster|$(SIGNOFF_RUN) signoff/cluster.toml --only lock,design,bench" \
+  "bench-cluster|$(SIGNOFF_RUN) signoff/cluster.toml --only lock,design,bench,mutants" \
   "synth-tile|$(MAKE) synth-tile" \
   "place-tile|$(MAKE) place-tile" \
   "equiv-tile-place|$(MAKE) equiv-tile-place" \
