@@ -177,6 +177,15 @@ Every run that decided something has a record here. Figures are the flow's own r
      - 0
      - 69 (6 shorts)
      -
+   * - S03
+     - cluster
+     - sign-off coverage and mutants after the better tests
+     -
+     -
+     -
+     -
+     -
+     - lines 97.5%, branches 95.3%, mutants 28 of 30 and 16 of 20
 
 Records
 -------
