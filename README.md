@@ -45,7 +45,7 @@ Open (each also stands in `signoff/pending` where sign-off judges it, or in the 
 
 | command | what it does |
 |---|---|
-| `make check` | the quick test that CI runs (`.ci/run`): the model's and the scripts' tests, the FP and tile unit tests, the four-state reset check, the sign-off command's lock, design and bench checks on both levels, synthesis and placement of the tile, equivalence of the placed tile with the RTL, the early sign-off of both levels, and the floorplan check |
+| `make check` | the quick test that CI runs (`.ci/run`): the model's and the scripts' tests, the FP and tile unit tests, the four-state reset check, the sign-off command's lock, design and bench checks on both levels and its mutant check on the cluster, synthesis and placement of the tile, equivalence of the placed tile with the RTL, the early sign-off of both levels, and the floorplan check |
 | `make synth-tile`, `make synth-cluster` | synthesis of one level |
 | `make place-tile` and the later stages | the layout flow, stage by stage (`flow/`) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and scan chain definitions of both levels |
