@@ -30,7 +30,7 @@ import cluster  # noqa: E402
 from cluster import (COEFFICIENTS, KIND_ALPHA, KIND_BETA, KIND_CONFIRM, KIND_OMEGA, KIND_ZERO, OP_HALT,  # noqa: E402
                      OP_JUMP, OP_LOOP, OP_REDUCE, OP_SETC, OP_SWEEP, OP_WAIT, POINTS, STANDARD_PROGRAM, SWEEP_A,
                      SWEEP_B, SWEEP_C, SWEEP_CONFIRM, SWEEP_INIT, SWEEP_ZERO_X, TILES, Problem, ScalarSide,
-                     halt, jump, loop, reduce, ring_reduce, set_counter, sweep, wait)
+                     halt, jump, loop, reduce, ring_laps, set_counter, sweep, wait)
 from fp32 import from_float  # noqa: E402
 
 ZERO = 0x00000000
@@ -136,9 +136,9 @@ def run(elements, program, tol2, maxiter, vertical, shared_column):
             pc += 1
         elif operation == OP_REDUCE:
             bank = word & 1
-            total = ring_reduce([machine.banks[tile][bank] for tile in placed], list(range(len(placed))), 0)
+            total = ring_laps([machine.banks[tile][bank] for tile in placed], list(range(len(placed))), 0)[1]
             if shared_column:
-                total = ring_reduce([total] * len(placed), list(range(len(placed))), 0)
+                total = ring_laps([total] * len(placed), list(range(len(placed))), 0)[1]
             events.append((EVENT_SUM, 0, total))
             if not scalar.stopped:
                 scalar.offer(total)
