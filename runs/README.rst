@@ -186,6 +186,15 @@ Every run that decided something has a record here. Figures are the flow's own r
      -
      -
      - lines 97.5%, branches 95.3%, mutants 28 of 30 and 16 of 20
+   * - S04
+     - tile
+     - sign-off gate simulation on the final bench
+     -
+     -
+     -
+     -
+     -
+     - 24 of 24 runs pass on the synthesized and final netlists
 
 Records
 -------

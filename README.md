@@ -38,7 +38,7 @@ Open (each also stands in `signoff/pending` where sign-off judges it, or in the 
 
 - The cluster is not routed clean: detailed routing leaves 69 markers at the tiles' outer pins, which need the tile's outer pins placed again with room by the straps (R13). No cluster GDS, views or sign-off run exist yet, so the cluster's timing figures above are estimates before routing.
 - The SRAM clocks of the second row (tiles 4 to 7) lead the tiles' registers by less than 60 ps at FF, and 197 SRAM inputs of tiles 4 and 6 miss hold by up to 14.9 ps (R13).
-- The tile's gate-level shift run, its record row (`runs/signoff.csv`) and the shift-mode sign-off variants of both levels; flat timing across the hierarchy and the summed IR drop wait for the routed cluster.
+- The tile's record row (`runs/signoff.csv`) and the shift-mode sign-off variants of both levels; flat timing across the hierarchy and the summed IR drop wait for the routed cluster. The tile's gate-level simulation passes on the final bench (S04).
 - RTL freeze is not declared.
 
 ## Using the repository
