@@ -331,6 +331,13 @@ def case_tol_infinite():
     return problem, "TOL2 = +inf, (r, r) / (b, b) above 2^128: converged at INIT's confirmation"
 
 
+def case_rho_sign():
+    rng = random.Random(200)
+    problem = Problem(coefficients=regular_operator(rng, 1.05, flip_percent=40, shared=True),
+                      rhs=random_vector(rng, -1.0, 1.0), x0=random_vector(rng, -0.2, 0.2), tol2=bits(1e-8), maxiter=8)
+    return problem, "couplings of both signs: rho changes sign, so rho / rho_old is negative before a BETA"
+
+
 ZERO_X_PROGRAM = (
     cluster.sweep(cluster.SWEEP_INIT),
     cluster.sweep(cluster.SWEEP_ZERO_X),
@@ -378,6 +385,7 @@ CASES = {
     "cancel": case_cancel,
     "tol_infinite": case_tol_infinite,
     "zero_x": case_zero_x,
+    "rho_sign": case_rho_sign,
 }
 
 
@@ -399,6 +407,7 @@ def outcome_checks(name, result):
         "cancel": (cluster.STATE_BREAKDOWN, lambda n: n == 1),
         "tol_infinite": (cluster.STATE_CONVERGED, lambda n: n == 0),
         "zero_x": (cluster.STATE_CONVERGED, lambda n: 2 <= n <= MAX_ITERATIONS),
+        "rho_sign": (cluster.STATE_CONVERGED, lambda n: 4 <= n <= MAX_ITERATIONS),
     }
     state, iterations_fit = expected[name]
     problems = []
@@ -431,6 +440,11 @@ def outcome_checks(name, result):
         sums = {record.name: record.total for record in result.allreduces}
         if kinds != [KIND_CONFIRM, cluster.KIND_DONE] or not to_float(sums["rr"]) > to_float(sums["bb"]) * 2.0 ** 128:
             problems.append("does not confirm at once, or (r, r) / (b, b) is not above 2^128")
+    if name == "rho_sign":
+        rho = [record.total for record in result.allreduces if record.name in ("r0r0", "rho")]
+        flips = [i for i in range(1, len(rho)) if (rho[i] ^ rho[i - 1]) >> 31 and not is_zero(rho[i])]
+        if not flips or flips[0] >= result.iterations:
+            problems.append("rho never changes sign before a BETA")
     if name == "zero_x" and result.sweeps[:2] != ["INIT", "ZERO_X"]:
         problems.append("ZERO_X does not follow INIT")
     for tile in range(TILES):
