@@ -4,7 +4,7 @@ Malkoha-BCG is one cluster of a dataflow CFD and reservoir-simulation accelerato
 
 ![Cluster layout](doc/layout.png)
 
-The figures below come from the runs named beside them, on the RTL and layout scripts of commit `de2e6b0` (records in [runs/](runs/README.rst)). **The design is not signed off**: no level has a whole sign-off run yet, and the items under "Open" are misses.
+The figures below come from the runs named beside them, on the RTL and layout scripts of commit `de2e6b0` (records in [runs/](runs/README.rst)). **The design is not signed off**: the tile's one whole sign-off run (S02) failed four items, of which three have since been answered, the cluster has had no whole run, and the items under "Open" are misses.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -30,7 +30,7 @@ The figures below come from the runs named beside them, on the RTL and layout sc
 
 Closed:
 
-- The specification, interface specification and review table, the bit-exact reference model and its generated cases, the full-size RTL of both levels with `LANES = 2`, and the self-checking cluster testbench (11 runs) that passes in Verilator as sign-off runs it and in the project's simulator.
+- The specification, interface specification and review table, the bit-exact reference model and its generated cases, the full-size RTL of both levels with `LANES = 2`, and the self-checking cluster testbench (12 runs) that passes in Verilator as sign-off runs it and in the project's simulator.
 - The tile from synthesis through routing, GDS and its hand-off views. Its first whole sign-off passed every layout, timing, power, IR, DRC and LVS check (S02).
 - CI (`make check`) on a clean clone.
 
