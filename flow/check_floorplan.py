@@ -11,6 +11,7 @@ import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from plan_file import read_plan  # noqa: E402
+from tile_plan import STRAP_CLEARANCE, TRACK, top_m7_straps  # noqa: E402
 
 # Utilization over the L, in points either side of the target: the outline
 # snaps to the row and track grids (under a point), and the timing-driven
@@ -470,6 +471,51 @@ def pin_edges(report, design, groups, die, layers, label):
                  else f"misplaced {wrong[:6]}{' ...' if len(wrong) > 6 else ''} missing {missing}")
 
 
+def outer_pins(report, design, plan):
+    """Pins on the tile's outer edges: apart by the plan's tracks, and the
+    M5 pins of the north and south edges clear of the tile's M5 straps and
+    of the cluster's M7 straps."""
+    x0, y0, x1, y1 = design.die
+    tracks = int(plan["outer_pin_tracks"][0][0])
+    top_straps = top_m7_straps(plan, x1 - x0)
+    straps = [box for net, special, layer, box in design.shapes if special and layer == "M5"]
+    edges = {"top": [], "bottom": [], "left": [], "right": []}
+    for port, pin in design.pins.items():
+        if pin.get("use") in ("POWER", "GROUND") or not pin["shapes"]:
+            continue
+        layer, (px0, py0, px1, py1) = pin["shapes"][0]
+        if abs(py1 - y1) < 1e-3:
+            edges["top"].append((port, px0, px1, py0, py1))
+        elif abs(py0 - y0) < 1e-3:
+            edges["bottom"].append((port, px0, px1, py0, py1))
+        elif abs(px0 - x0) < 1e-3:
+            edges["left"].append((port, py0, py1, px0, px1))
+        elif abs(px1 - x1) < 1e-3:
+            edges["right"].append((port, py0, py1, px0, px1))
+    close = []
+    near = []
+    for edge, pins in edges.items():
+        pins.sort(key=lambda pin: pin[1] + pin[2])
+        for left, right in zip(pins, pins[1:]):
+            if (right[1] + right[2]) / 2 - (left[1] + left[2]) / 2 < tracks * TRACK - 1e-4:
+                close.append(f"{left[0]}/{right[0]}")
+        if edge not in ("top", "bottom"):
+            continue
+        for port, a0, a1, b0, b1 in pins:
+            centre = (a0 + a1) / 2
+            blocked = [(sx0, sx1) for sx0, sy0, sx1, sy1 in straps if sy0 < b1 and sy1 > b0]
+            blocked += top_straps
+            if any(sx0 - STRAP_CLEARANCE + 1e-4 < centre < sx1 + STRAP_CLEARANCE - 1e-4 for sx0, sx1 in blocked):
+                near.append(f"{port} at {centre:.3f}")
+    counted = sum(len(pins) for pins in edges.values())
+    report.check("outer pin spacing", counted > 0 and not close,
+                 f"{counted} outer pins at least {tracks} tracks apart" if counted and not close
+                 else f"{len(close)} pairs closer than {tracks} tracks {close[:4]}, {counted} outer pins")
+    report.check("outer pins clear of straps", counted > 0 and not near,
+                 f"north and south pins {STRAP_CLEARANCE:.3f} um from strap edges" if counted and not near
+                 else f"{len(near)} pins too near a tile M5 or a cluster M7 strap {near[:4]}")
+
+
 def check_chains(report, design, chain_file, count):
     if not os.path.exists(chain_file):
         raise CheckError(f"missing chain file {chain_file}")
@@ -641,6 +687,7 @@ def check_tile(report, design, macros, out_dir, limits):
     for row in plan["pins"]:
         groups.append((row[0], float(row[1]), float(row[2]), row[3:]))
     pin_edges(report, design, groups, design.die, {"top": "M5", "bottom": "M5", "left": "M4", "right": "M4"}, "tile")
+    outer_pins(report, design, plan)
     west, south = notch[0], notch[1]
     wrong = []
     for port, pin in design.pins.items():

@@ -63,6 +63,9 @@ def main():
 
     plan = [("die", 0, 0, f"{width:.3f}", f"{height:.3f}"),
             ("tile_size", f"{tile_width:.3f}", f"{tile_height:.3f}")]
+    # The M7 straps that the tile's outer pins keep clear of, in the tile's
+    # terms; the tile pitch is a whole number of strap pitches.
+    plan.append(("top_m7",) + tuple(tile["top_m7"][0]))
     column_x = [border_x + column * (tile_width + vertical) for column in range(COLUMNS)]
     row_y = [south_y + row * (tile_height + central) for row in range(ROWS)]
     for index in range(COLUMNS * ROWS):

@@ -170,6 +170,7 @@ check_run power_grid
 set straps_file $out_dir/straps.plan
 set channel [open $straps_file w]
 set edge_y [microns $notch_y0]
+set die [$block getDieArea]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -178,6 +179,13 @@ foreach net_name {VDD VSS} {
       }
       if {[$box yMin] < $edge_y && [$box yMax] >= $edge_y - [microns 1.5]} {
         puts $channel "m5 [to_microns [$box xMin]] [to_microns [$box xMax]]"
+      }
+      # Straps that reach the outer north and south edges
+      if {[$box yMax] >= [$die yMax] - [microns 1.5]} {
+        puts $channel "m5_top [to_microns [$box xMin]] [to_microns [$box xMax]]"
+      }
+      if {[$box yMin] <= [$die yMin] + [microns 1.5]} {
+        puts $channel "m5_bottom [to_microns [$box xMin]] [to_microns [$box xMax]]"
       }
     }
   }
@@ -201,7 +209,58 @@ foreach row [dict get $plan pins] {
   set ports [get_ports [lrange $row 3 end]]
   set_io_pin_constraint -pin_names $ports -region $edge:$begin-$end
 }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 \
-  -exclude top:$notch_x0-$notch_x1 -exclude right:$notch_y0-$notch_y1
+# The pin placer orders the outer pins and keeps the M5 ones clear of the
+# tile's M5 straps and of the via stacks under the cluster's M7 straps, but
+# packs them two tracks apart; tile_plan.py then spreads each edge to the
+# plan's track distance with the least movement, and the pins are fixed there.
+# (tile_plan.py takes the channel width from $flow_dir/cluster_plan.py.)
+set excludes_file $out_dir/pin_excludes.plan
+exec python3 $flow_dir/tile_plan.py excludes --platform $platform_dir --plan $plan_file \
+  --straps $straps_file --out $excludes_file
+set excludes [list -exclude top:$notch_x0-$notch_x1 -exclude right:$notch_y0-$notch_y1]
+foreach row [dict get [read_plan $excludes_file] exclude] {
+  lassign $row edge begin end
+  lappend excludes -exclude $edge:$begin-$end
+}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks {*}$excludes
+
+set placed_file $out_dir/pins_placed.plan
+set channel [open $placed_file w]
+set die_x1 [to_microns [$die xMax]]
+set die_y1 [to_microns [$die yMax]]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x0 [to_microns [$box xMin]]
+      set y0 [to_microns [$box yMin]]
+      set x1 [to_microns [$box xMax]]
+      set y1 [to_microns [$box yMax]]
+      set layer [[$box getTechLayer] getName]
+      if {$y0 <= 0.0} {
+        set edge bottom
+      } elseif {$y1 >= $die_y1} {
+        set edge top
+      } elseif {$x0 <= 0.0} {
+        set edge left
+      } elseif {$x1 >= $die_x1} {
+        set edge right
+      } else {
+        continue
+      }
+      puts $channel "placed [$bterm getName] $edge $layer $x0 $y0 $x1 $y1"
+    }
+  }
+}
+close $channel
+set spread_file $out_dir/pins_spread.plan
+exec python3 $flow_dir/tile_plan.py spread --platform $platform_dir --plan $plan_file \
+  --pins $placed_file --excludes $excludes_file --out $spread_file
+foreach row [dict get [read_plan $spread_file] pin] {
+  lassign $row port layer x y width height
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
 
 save_stage $out_dir floorplan

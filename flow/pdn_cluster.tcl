@@ -11,15 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 
-# M7 pitch: twelve straps a tile pitch, one pair centred in each channel
-lassign [lindex [dict get $plan tile_size] 0] tile_width tile_height
-set channel_x0 [lindex [lindex [dict get $plan channel] 0] 1]
-set channel_x1 [lindex [lindex [dict get $plan channel] 0] 3]
-set m7_width 0.544
-set m7_spacing 0.5
-set m7_pitch [expr {($tile_width + $channel_x1 - $channel_x0) / 12.0}]
-set pair [expr {2 * $m7_width + $m7_spacing}]
-set m7_offset [expr {fmod(($channel_x0 + $channel_x1 - $pair) / 2.0, $m7_pitch)}]
+# M7 pitch: twelve straps a tile pitch, one pair centred in each channel,
+# at the places that the tile's plan gives (the tile keeps its north and
+# south pins clear of them). pdngen's offset is the first strap's centre.
+lassign [lindex [dict get $plan top_m7] 0] m7_pitch m7_first m7_width m7_spacing
+set tile0_x [lindex [lindex [dict get $plan tile] 0] 3]
+set m7_offset [expr {fmod($tile0_x + $m7_first, $m7_pitch)}]
 
 # M8 and M9 pairs centred under the bumps
 lassign [lindex [dict get $plan bump_grid] 0] bump_x0 bump_y0 bump_columns bump_rows bump_pitch

@@ -6,6 +6,7 @@ import math
 import re
 import sys
 
+from cluster_plan import VERTICAL_CHANNEL
 from plan_file import read_plan, write_plan
 
 # Grids: x steps hold the 0.054 um site and the 0.048 um M5 tracks, y steps
@@ -32,6 +33,17 @@ PORT_STRIP = 3.0
 PIN_WIDTH = 0.024
 WIDE_SPACING = 0.072
 STRAP_CLEARANCE = WIDE_SPACING + PIN_WIDTH / 2
+
+# The cluster's M7 straps: twelve a tile pitch (tile and channel), one pair
+# centred on each vertical channel. They repeat at the same place over every
+# tile, and their via stacks down to the rails beside the tile's north and
+# south edges close those stretches of the edges to the tile's M5 pins.
+TOP_M7_WIDTH = 0.544
+TOP_M7_SPACING = 0.5
+TOP_M7_PER_TILE = 12
+# Outer pins: three M4 or M5 tracks apart, so that the top's router has a
+# free track beside each pin.
+OUTER_PIN_TRACKS = 3
 
 
 def snap_up(value, grid):
@@ -109,6 +121,15 @@ def make_plan(args):
     plan.append(("arm", "west", 0, 0, f"{west:.3f}", f"{height:.3f}"))
     plan.append(("arm", "south", f"{west:.3f}", 0, f"{width:.3f}", f"{south:.3f}"))
     plan.append(("l_area", f"{l_area:.3f}"))
+    # The cluster's M7 straps relative to the tile: pitch, centre of the
+    # first strap of a pair (pdngen's offset is a strap's centre), width,
+    # spacing. flow/pdn_cluster.tcl draws them from this row.
+    channel = snap_up(VERTICAL_CHANNEL, X_GRID)
+    pitch = (width + channel) / TOP_M7_PER_TILE
+    pair = 2 * TOP_M7_WIDTH + TOP_M7_SPACING
+    first = math.fmod(width + (channel - pair) / 2, pitch)
+    plan.append(("top_m7", f"{pitch:.4f}", f"{first:.4f}", f"{TOP_M7_WIDTH:.3f}", f"{TOP_M7_SPACING:.3f}"))
+    plan.append(("outer_pin_tracks", OUTER_PIN_TRACKS))
     for name, master, orient, x, y, w, h, edge in slots:
         plan.append(("sram", name, master, orient, f"{west + x:.3f}", f"{south + y:.3f}", f"{w:.3f}", f"{h:.3f}", edge))
 
@@ -221,21 +242,139 @@ def make_pins(args):
                           for port, layer, x, y, w, h in pins])
 
 
+def top_m7_straps(plan, length):
+    """The cluster's M7 straps over the tile, as (x0, x1) in the tile."""
+    pitch, first, strap, spacing = (float(v) for v in plan["top_m7"][0])
+    straps = []
+    start = first - strap / 2 - pitch * math.ceil(first / pitch)
+    while start < length:
+        for x0 in (start, start + strap + spacing):
+            if x0 + strap > 0 and x0 < length:
+                straps.append((x0, x0 + strap))
+        start += pitch
+    return straps
+
+
+def make_excludes(args):
+    """Stretches of the north and south edges closed to the outer M5 pins:
+    the tile's own M5 straps that reach the edge, and the cluster's M7
+    straps, each widened by the wide-metal spacing and half a pin."""
+    plan = read_plan(args.plan)
+    width = float(plan["die"][0][2])
+    rows = []
+    for edge in ("top", "bottom"):
+        spans = [(float(low), float(high)) for low, high in read_plan(args.straps).get(f"m5_{edge}", [])]
+        spans += top_m7_straps(plan, width)
+        for low, high in sorted(spans):
+            begin = max(0.0, low - STRAP_CLEARANCE + 0.001)
+            end = min(width, high + STRAP_CLEARANCE - 0.001)
+            if end > begin:
+                rows.append(("exclude", edge, f"{begin:.3f}", f"{end:.3f}"))
+    write_plan(args.out, rows)
+
+
+def spread_edge(wanted, legal, gap):
+    """Least total movement of pins (wanted positions, in order) onto legal
+    positions at least gap apart, keeping their order."""
+    count, places = len(wanted), len(legal)
+    if count == 0:
+        return []
+    infinity = float("inf")
+    cost = [abs(position - wanted[0]) for position in legal]
+    back = []
+    for index in range(1, count):
+        best = infinity
+        best_at = -1
+        reach = 0
+        new_cost = [infinity] * places
+        choice = [-1] * places
+        for slot, position in enumerate(legal):
+            while reach < places and legal[reach] <= position - gap + 1e-6:
+                if cost[reach] < best:
+                    best, best_at = cost[reach], reach
+                reach += 1
+            if best_at >= 0:
+                new_cost[slot] = best + abs(position - wanted[index])
+                choice[slot] = best_at
+        back.append(choice)
+        cost = new_cost
+    slot = min(range(places), key=lambda s: cost[s])
+    if cost[slot] == infinity:
+        return None
+    result = [slot]
+    for choice in reversed(back):
+        slot = choice[slot]
+        result.append(slot)
+    return [legal[s] for s in reversed(result)]
+
+
+def make_spread(args):
+    """Spread the outer pins of each edge stretch to the plan's distance."""
+    plan = read_plan(args.plan)
+    width, height = (float(v) for v in plan["die"][0][2:4])
+    gap = int(plan["outer_pin_tracks"][0][0]) * TRACK
+    closed = {}
+    for edge, begin, end in read_plan(args.excludes).get("exclude", []):
+        closed.setdefault(edge, []).append((float(begin), float(end)))
+    stretches = [(row[0], float(row[1]), float(row[2])) for row in plan["pins"]]
+    groups = {}
+    for port, edge, layer, x0, y0, x1, y1 in read_plan(args.pins)["placed"]:
+        x0, y0, x1, y1 = (float(v) for v in (x0, y0, x1, y1))
+        along = (x0 + x1) / 2 if edge in ("top", "bottom") else (y0 + y1) / 2
+        stretch = [s for s in stretches if s[0] == edge and s[1] - 1e-6 <= along <= s[2] + 1e-6]
+        if not stretch:
+            sys.exit(f"tile_plan: pin {port} at {along:.3f} on the {edge} edge lies in no stretch of the plan")
+        groups.setdefault(stretch[0], []).append((along, port, layer, x0, y0, x1, y1))
+    rows = []
+    for (edge, begin, end), pins in sorted(groups.items()):
+        pins.sort()
+        length = width if edge in ("top", "bottom") else height
+        # Tracks as the pin placer used them; die corners stay free as it
+        # left them, the stretch's other ends by half the distance, so that
+        # pins of neighbouring stretches keep it too.
+        phase = pins[0][0] % TRACK
+        low = max(begin + gap / 2, 1.0 if begin <= 1e-6 else 0.0)
+        high = min(end - gap / 2, length - 1.0 if end >= length - 1e-6 else length)
+        legal = []
+        position = math.floor(low / TRACK) * TRACK + phase
+        while position <= high:
+            if position >= low and not any(a <= position <= b for a, b in closed.get(edge, [])):
+                legal.append(position)
+            position += TRACK
+        places = spread_edge([pin[0] for pin in pins], legal, gap)
+        if places is None:
+            sys.exit(f"tile_plan: {len(pins)} pins do not fit {edge} {begin}-{end} at {gap:.3f} um")
+        for (along, port, layer, x0, y0, x1, y1), place in zip(pins, places):
+            w, h = x1 - x0, y1 - y0
+            if edge in ("top", "bottom"):
+                x, y = place, (y0 + y1) / 2
+            else:
+                x, y = (x0 + x1) / 2, place
+            rows.append(("pin", port, layer, f"{x:.3f}", f"{y:.3f}", f"{w:.3f}", f"{h:.3f}"))
+    write_plan(args.out, rows)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=["outline", "pins"])
+    parser.add_argument("mode", choices=["outline", "pins", "excludes", "spread"])
     parser.add_argument("--platform", required=True)
     parser.add_argument("--units")
     parser.add_argument("--plan")
     parser.add_argument("--straps")
+    parser.add_argument("--pins")
+    parser.add_argument("--excludes")
     parser.add_argument("--utilization", type=float, default=0.58)
     parser.add_argument("--depth", type=float, default=1.2)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.mode == "outline":
         make_plan(args)
-    else:
+    elif args.mode == "pins":
         make_pins(args)
+    elif args.mode == "excludes":
+        make_excludes(args)
+    else:
+        make_spread(args)
 
 
 if __name__ == "__main__":
