@@ -101,6 +101,41 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 detailed_placement
 
+# Clock root delay. The SRAMs stand in the tile's notch but belong to the
+# cluster, which clocks them ahead of the tile's SRAM port registers, by at
+# least 60 ps at FF and at most 170 ps at SS, through a trunk of repeaters
+# from the tile's clock net (DR-3). In the second row the notches open away
+# from the cluster's clock spine, and such a trunk takes about 240 ps at SS,
+# more than this tree's own latency (188 ps). Delay cells between the clock
+# pin and the tree's root lengthen every register's latency alike by about
+# root_delay ps at SS; the cluster's tree balances the tiles by their
+# latency, so it reaches their clock pins that much earlier, and the trunks
+# get the room. Delay cells scale between corners as the tree's buffers do.
+set root_delay 180.0
+set_mode func
+estimate_parasitics -placement
+set probe [lindex [register_clock_pins] 0]
+set start [dict get [register_latencies func_slow [list $probe]] $probe]
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_x [to_microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+set clock_y [to_microns [expr {[$clock_box yMax] + [microns 1.0]}]]
+set steps {HB4xp67_ASAP7_75t_L 55 HB3xp67_ASAP7_75t_L 40 HB2xp67_ASAP7_75t_L 28 HB1xp67_ASAP7_75t_L 15}
+for {set added 0.0} {$added < $root_delay - 10} {} {
+  set chosen [lindex $steps end-1]
+  foreach {cell delay} $steps {
+    if {$delay <= $root_delay - $added} {
+      set chosen $cell
+      break
+    }
+  }
+  insert_buffer -buffer_cell $chosen -net [get_nets -of_objects [get_ports clk]] \
+    -buffer_name clock_root_delay -net_name clock_root_delay -location [list $clock_x $clock_y]
+  estimate_parasitics -placement
+  set added [expr {[dict get [register_latencies func_slow [list $probe]] $probe] - $start}]
+  puts [format "clock root delay: %s, %.1f ps added at SS" $chosen $added]
+}
+detailed_placement
+
 # Repair with the port budgets counted from the built tree
 read_modes_again
 estimate_parasitics -placement
