@@ -273,16 +273,23 @@ proc balance_branches {muxes tile_latency} {
   error "the clock branches did not come within 10 ps of each other"
 }
 
-# The SRAM clocks of a tile in two stages. Each SRAM clock pin (25 fF)
+# The SRAM clocks of a tile in three stages. Each SRAM clock pin (25 fF)
 # gets a buffer of its own in the row nearest to it, since the notch has
-# none: one buffer for all of a tile's pins, 30 um away, put 300 ps of wire
-# delay in front of them. These buffers hang on one source buffer beside the
-# driver of a net of the tile's branch, so that the long wire between the
-# stages carries no heavy load and the path scales between corners as the
-# tile's own tree does. The source net and the source buffer's size are
-# chosen so that the lead over the tile's SRAM port registers is at least LOW
-# at FF and at most HIGH at SS, as near the middle of that window as they
-# allow.
+# none; these hang on a local driver amid them, and the local driver on a
+# trunk of repeaters from a net of the tile's branch. The trunk runs through
+# the channels and borders round the tiles, a repeater every trunk_step um,
+# so that its delay is mostly cells and scales between corners as the tile's
+# own tree does: a single buffer driving the whole way, as first built, was
+# mostly wire, and the second row's SRAMs, whose notches open away from the
+# spine, then led their registers by less than 60 ps at FF. The tap net and
+# the first repeater's cell are chosen so that the lead over the tile's SRAM
+# port registers is at least LOW at FF and at most HIGH at SS, with equal
+# margins to both where the window allows.
+set ::trunk_step 60.0
+set ::trunk_cell BUFx8_ASAP7_75t_L
+set ::trunk_first_cells {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 proc hang_sram_clocks {pins muxes tile_latency low high} {
   set block [ord::get_db_block]
   set by_tile [dict create]
@@ -290,14 +297,13 @@ proc hang_sram_clocks {pins muxes tile_latency low high} {
     lassign [split $pin /] sram port
     dict lappend by_tile [sram_tile $sram] $pin
   }
-  set cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-  set target [expr {($low + $high) / 2.0}]
+  set lines {}
   dict for {tile tile_pins} $by_tile {
     set tile_net [get_nets -of_objects [get_pins $tile/clk]]
-    lassign [[[$block findInst $tile] findITerm clk] getAvgXY] found pin_x pin_y
+    set tile_db_net [$block findNet [get_full_name $tile_net]]
 
-    # Pin buffers first, on the tile's net, then the source buffer in front
+    # Pin buffers, then the local driver amid them, both on the tile's net
+    # until the trunk is built
     set leaves {}
     foreach pin $tile_pins {
       connect_pin $tile_net [get_pins $pin]
@@ -306,18 +312,18 @@ proc hang_sram_clocks {pins muxes tile_latency low high} {
       lassign [nearest_row_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
       set leaf [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] \
         -buffer_name sram_clock_pin -net_name sram_clock_pin -location [list [to_microns $x] [to_microns $y]]]
-      lappend leaves [get_full_name $leaf]/A
+      lappend leaves [get_full_name $leaf]
     }
-    lassign [nearest_row_point $pin_x $pin_y] x y
-    set source [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $leaves] \
-      -buffer_name sram_clock_$tile -net_name sram_clock_$tile -location [list [to_microns $x] [to_microns $y]]]
-    set source_inst [$block findInst [get_full_name $source]]
-    set input [$source_inst findITerm A]
+    lassign [centroid $leaves] leaves_x leaves_y
+    lassign [nearest_row_point $leaves_x $leaves_y] local_x local_y
+    set local [get_full_name [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
+      -load_pins [get_pins [lmap leaf $leaves {string cat $leaf /A}]] \
+      -buffer_name sram_clock_$tile -net_name sram_clock_$tile \
+      -location [list [to_microns $local_x] [to_microns $local_y]]]]
 
-    # Candidate nets of the tile's branch. A first trial on the net nearest
-    # the tile's clock pin gives the delay of the SRAM path; the nets whose
-    # arrival at SS would then put the lead in the middle of the window are
-    # tried next, at both corners.
+    # The tile's SRAM port registers at SS, and each branch net with its
+    # driver's place and arrival
+    set registers [expr {[pin_arrival func_slow [get_pins $tile/clk]] + [dict get $tile_latency sram_port_registers slow]}]
     set candidates {}
     foreach net [branch_nets [tile_branch $muxes $tile]] {
       set driver [net_driver $net]
@@ -325,84 +331,203 @@ proc hang_sram_clocks {pins muxes tile_latency low high} {
         continue
       }
       lassign [[$block findInst [lindex [split $driver /] 0]] getLocation] dx dy
-      lappend candidates [list [expr {abs($dx - $pin_x) + abs($dy - $pin_y)}] [$net getName] $dx $dy \
-        [pin_arrival func_slow [get_pins $driver]]]
+      set route [trunk_route $dx $dy $local_x $local_y]
+      lappend candidates [list [$net getName] $route [route_length $route] [pin_arrival func_slow [get_pins $driver]]]
     }
-    set candidates [lsort -integer -index 0 $candidates]
-    lassign [lindex $candidates 0] distance name dx dy arrival
-    $input disconnect
-    $input connect [$block findNet $name]
-    $source_inst setLocation $dx $dy
-    replace_cell $source BUFx4_ASAP7_75t_L
-    estimate_parasitics -placement
-    set registers [expr {[pin_arrival func_slow [get_pins $tile/clk]] + [dict get $tile_latency sram_port_registers slow]}]
-    set path [expr {$registers - $arrival - [tile_sram_lead $tile $tile_pins slow $tile_latency]}]
-    set wanted [expr {$registers - $path - ($high - ($high - $low) / 4.0)}]
+    if {[llength $candidates] == 0} {
+      error "$tile: its branch has no driven net"
+    }
+
+    # Trials from the nearest and the farthest net give the delay of a trunk
+    # as a fixed part and a part for each micron; the nets whose lead would
+    # then lie nearest the aim are tried in full.
+    set by_length [lsort -real -index 2 $candidates]
+    set trials {}
+    foreach candidate [list [lindex $by_length 0] [lindex $by_length end]] {
+      lassign $candidate name route length arrival
+      set chain [build_trunk $local $route $name]
+      estimate_parasitics -placement
+      set trial_lead [tile_sram_lead $tile $tile_pins slow $tile_latency]
+      lappend trials [list $length [expr {$registers - $arrival - $trial_lead}]]
+      remove_trunk $local $chain $tile_db_net
+    }
+    lassign $trials near far
+    set per_um [expr {([lindex $far 0] - [lindex $near 0]) > 1.0 ?
+      ([lindex $far 1] - [lindex $near 1]) / ([lindex $far 0] - [lindex $near 0]) : 1.0}]
+    set fixed [expr {[lindex $near 1] - $per_um * [lindex $near 0]}]
+    set wanted [expr {$high - ($high - $low) / 3.0}]
     set ranked {}
     foreach candidate $candidates {
-      lappend ranked [list [expr {abs([lindex $candidate 4] - $wanted)}] {*}[lrange $candidate 1 3]]
+      lassign $candidate name route length arrival
+      set lead [expr {$registers - $arrival - $fixed - $per_um * $length}]
+      lappend ranked [list [expr {abs($lead - $wanted)}] {*}$candidate]
+    }
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 5]
+    puts [format "%s trunk: %.1f ps and %.2f ps/um at SS; registers at %.1f" $tile $fixed $per_um $registers]
+    foreach candidate $ranked {
+      puts [format "  candidate %s arrival %.1f length %.0f gap %.1f" [lindex $candidate 1] [lindex $candidate 4] \
+        [lindex $candidate 3] [lindex $candidate 0]]
     }
 
-    set best [try_sram_sources $tile $tile_pins $source [lrange [lsort -real -index 0 $ranked] 0 5] \
-      $cells $tile_latency $low $high]
-
-    # A long way from the source to the pin buffers is mostly wire, which
-    # does not speed up at FF as the tile's tree does: a repeater halfway
-    # makes it more of cells.
-    lassign $best cost net cell slow fast dx dy
-    lassign [centroid [lmap leaf $leaves {lindex [split $leaf /] 0}]] leaves_x leaves_y
-    set length [expr {(abs($leaves_x - $dx) + abs($leaves_y - $dy)) / 1000.0}]
-    if {$fast < $low && $length > 40} {
-      $input disconnect
-      $input connect [$block findNet $net]
-      $source_inst setLocation $dx $dy
-      set middle [nearest_row_point [expr {($leaves_x + $dx) / 2}] [expr {($leaves_y + $dy) / 2}]]
-      set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
-        -net [get_nets -of_objects [get_pins [get_full_name $source]/Y]] \
-        -buffer_name sram_clock_repeater -net_name sram_clock_repeater \
-        -location [list [to_microns [lindex $middle 0]] [to_microns [lindex $middle 1]]]]
-      set repeated [try_sram_sources $tile $tile_pins $source [lrange [lsort -real -index 0 $ranked] 0 5] \
-        $cells $tile_latency $low $high]
-      if {[lindex $repeated 0] < [lindex $best 0]} {
-        set best $repeated
-      } else {
-        remove_buffers [get_full_name $repeater]
+    set best ""
+    foreach candidate $ranked {
+      lassign $candidate gap name route length arrival
+      set chain [build_trunk $local $route $name]
+      set first [lindex $chain 0]
+      foreach cell $::trunk_first_cells {
+        replace_cell [get_cells $first] $cell
+        estimate_parasitics -placement
+        set slow [tile_sram_lead $tile $tile_pins slow $tile_latency]
+        set fast [tile_sram_lead $tile $tile_pins fast $tile_latency]
+        set cost [expr {abs(($slow - $high) + ($fast - $low)) + 1000 * (($slow > $high) + ($fast < $low))}]
+        puts [format "    %s %s: lead %.1f at SS, %.1f at FF" $name $cell $slow $fast]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $name $route $cell $slow $fast [llength $chain]]
+        }
       }
+      remove_trunk $local $chain $tile_db_net
     }
-    lassign $best cost net cell slow fast dx dy
-    $input disconnect
-    $input connect [$block findNet $net]
-    $source_inst setLocation $dx $dy
-    replace_cell $source $cell
-    puts [format "%s SRAM clocks from %s through %s: lead %.1f ps at SS, %.1f at FF" $tile $net $cell $slow $fast]
+    lassign $best cost name route cell slow fast stages
+    set chain [build_trunk $local $route $name]
+    replace_cell [get_cells [lindex $chain 0]] $cell
+    set line [format "%s SRAM clocks from %s through %d repeaters (%s first), %.0f um: lead %.1f ps at SS, %.1f at FF" \
+      $tile $name $stages $cell [route_length $route] $slow $fast]
+    puts $line
+    lappend lines $line
   }
   estimate_parasitics -placement
+  return $lines
 }
 
-# Tries a source buffer on each candidate net, {gap net x y}, in each size;
-# returns the best as {cost net cell slow_lead fast_lead x y}
-proc try_sram_sources {tile pins source candidates cells tile_latency low high} {
+# Repeaters along a route, from the local driver back to the tap net; the
+# first of the returned names sits on the tap net.
+proc build_trunk {local route tap} {
   set block [ord::get_db_block]
-  set source_inst [$block findInst [get_full_name $source]]
-  set input [$source_inst findITerm A]
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate gap name dx dy
+  set points [route_points $route $::trunk_step]
+  set chain {}
+  set load $local/A
+  foreach point [lreverse $points] {
+    lassign [nearest_row_point {*}$point] x y
+    set repeater [get_full_name [insert_buffer -buffer_cell $::trunk_cell -load_pins [get_pins $load] \
+      -buffer_name sram_clock_trunk -net_name sram_clock_trunk -location [list [to_microns $x] [to_microns $y]]]]
+    set chain [linsert $chain 0 $repeater]
+    set load $repeater/A
+  }
+  set input [[$block findInst [lindex $chain 0]] findITerm A]
+  $input disconnect
+  $input connect [$block findNet $tap]
+  return $chain
+}
+
+# Takes a trunk out again and puts the local driver's input back on NET,
+# the tile's net, from which build_trunk starts.
+proc remove_trunk {local chain net} {
+  set block [ord::get_db_block]
+  set input [[$block findInst $local] findITerm A]
+  if {[$input getNet] ne "NULL"} {
     $input disconnect
-    $input connect [$block findNet $name]
-    $source_inst setLocation $dx $dy
-    foreach cell $cells {
-      replace_cell $source $cell
-      estimate_parasitics -placement
-      set slow [tile_sram_lead $tile $pins slow $tile_latency]
-      set fast [tile_sram_lead $tile $pins fast $tile_latency]
-      set cost [expr {abs(($slow - $high) + ($fast - $low)) + 1000 * (($slow > $high) + ($fast < $low))}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $name $cell $slow $fast $dx $dy]
+  }
+  foreach repeater $chain {
+    set inst [$block findInst $repeater]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach trunk_net [$block getNets] {
+    if {[string match sram_clock_trunk* [$trunk_net getName]] && [llength [$trunk_net getITerms]] == 0} {
+      odb::dbNet_destroy $trunk_net
+    }
+  }
+  $input connect $net
+}
+
+# Route from a tap to the local driver through rows only: the shortest of
+# the L-shaped and channel-routed paths that crosses no tile. A route is a
+# list of points in database units.
+proc trunk_route {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bcg_tile"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set margin [microns 2.0]
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lappend xs [expr {[lindex $box 0] - $margin}] [expr {[lindex $box 2] + $margin}]
+    lappend ys [expr {[lindex $box 1] - $margin}] [expr {[lindex $box 3] + $margin}]
+  }
+  set routes [list [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]] \
+                   [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]]
+  foreach x $xs {
+    lappend routes [list [list $x0 $y0] [list $x $y0] [list $x $y1] [list $x1 $y1]]
+  }
+  foreach y $ys {
+    lappend routes [list [list $x0 $y0] [list $x0 $y] [list $x1 $y] [list $x1 $y1]]
+  }
+  set best ""
+  foreach route $routes {
+    if {[route_crosses $route $boxes]} {
+      continue
+    }
+    set length [route_length $route]
+    if {$best eq "" || $length < [lindex $best 0]} {
+      set best [list $length $route]
+    }
+  }
+  if {$best eq ""} {
+    error "no route through the channels from ($x0 $y0) to ($x1 $y1)"
+  }
+  return [lindex $best 1]
+}
+
+proc route_crosses {route boxes} {
+  foreach point [route_points $route 1.0] {
+    lassign $point x y
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+        return 1
       }
     }
   }
-  return $best
+  return 0
+}
+
+# Length of a route in microns
+proc route_length {route} {
+  set length 0
+  foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return [to_microns $length]
+}
+
+# Points every STEP um along a route, from its start, the start included and
+# the end left out
+proc route_points {route step} {
+  set step_dbu [microns $step]
+  set points {}
+  set carry 0
+  foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    set at $carry
+    while {$at < $length} {
+      set fraction [expr {double($at) / $length}]
+      lappend points [list [expr {round($ax + ($bx - $ax) * $fraction)}] [expr {round($ay + ($by - $ay) * $fraction)}]]
+      set at [expr {$at + $step_dbu}]
+    }
+    set carry [expr {$at - $length}]
+  }
+  return $points
 }
 
 # Mean location of instances, in database units

@@ -33,6 +33,10 @@ read_db $in_db
 define_modes [list func [require_env SDC] shift [require_env SDC_SHIFT] capture [require_env SDC_CAPTURE]] \
   {func slow func fast shift slow shift fast capture slow capture fast}
 source $platform_dir/setRC.tcl
+# The platform estimates clock wires at 51 ohm/um, more than any layer from
+# M4 to M7, on which the clock is routed (M5: 19). The SRAM clock trunks are
+# chosen on these estimates, so they take M5's figures.
+set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* *_ASAP7_75t_R}
@@ -97,7 +101,7 @@ detailed_placement
 # moves its tiles and SRAMs alike.
 estimate_parasitics -placement
 set balance_before [branch_latencies $muxes $tile_latency]
-hang_sram_clocks $sram_pins $muxes $tile_latency 60 170
+set trunk_lines [hang_sram_clocks $sram_pins $muxes $tile_latency 60 170]
 detailed_placement
 estimate_parasitics -placement
 balance_branches $muxes $tile_latency
@@ -127,7 +131,7 @@ set clock_lines {}
 foreach line $balance_before {
   lappend clock_lines "tree $line"
 }
-foreach line [list {*}$balance_after {*}$leads_before] {
+foreach line [list {*}$trunk_lines {*}$balance_after {*}$leads_before] {
   lappend clock_lines "balanced $line"
 }
 lappend clock_lines {*}[branch_latencies $muxes $tile_latency] {*}[branch_skews $muxes $tile_latency] {*}$leads

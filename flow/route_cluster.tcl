@@ -55,6 +55,9 @@ global_route -end_incremental
 # Detailed route
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 set first_markers [count_markers $out_dir/route_drc.rpt]
+# Kept for diagnosis: the extraction below stops on shorts, before the
+# stage's own database is written.
+write_db $out_dir/route.first.odb
 
 # Slew repair on extracted wires. The detailed routes of scan enable's tree
 # came out 10% over the limit that the global routes had met.
