@@ -101,6 +101,10 @@ foreach {mode name} {shift SDC_SHIFT capture SDC_CAPTURE} {
     write_sdc -mode $mode $view_dir/bcg_tile_$mode.sdc
   }
 }
-write_abstract_lef -edge_detail 1.2 $view_dir/bcg_tile_abstract.lef
+# Shapes near the edges go into the abstract as drawn (-bloat_factor 0). Grown
+# to merge, as by default, the pins' own wires and via pads at the outer edges
+# joined into obstructions across neighbouring pins, and the cluster's router
+# left 40 markers at such pins (R16).
+write_abstract_lef -bloat_factor 0 -edge_detail 1.2 $view_dir/bcg_tile_abstract.lef
 exec python3 $flow_dir/abstract_l.py --abstract $view_dir/bcg_tile_abstract.lef --plan $out_dir/tile.plan \
   --straps $out_dir/straps.plan --out $::env(VIEW_LEF)
