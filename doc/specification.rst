@@ -262,6 +262,8 @@ Clocks, resets and modes
 
 Phase group 0 holds the top, the ring domain in test mode, and tiles 0 and 1; group 1 tiles 2 and 3; group 2 tiles 4 and 5; group 3 tiles 6 and 7. A group's clock is ``clk``, or its scan clock when ``test_mode`` is high, through one ``clock_mux``; the ring domain's clock is ``ring_clk``, or ``scan_clk0`` in test mode. The five muxes stand together at the clock entry and everything after them is built and balanced as one tree in every mode, so capture-mode paths between groups see only the 10 ps that the chip allows between the scan clocks.
 
+The SRAMs stand in the tiles' notches but are clocked by the cluster. Each tile's SRAM clock pins are fed by a trunk of repeaters from a net of the tile's branch, through the channels and borders round the tiles, so that they lead the tile's SRAM port registers within the window of the timing budgets below. The tile's tree starts with about 170 ps of delay cells at SS, so that its clock pin is reached that much earlier and a trunk to the notch of a second-row tile, which opens away from the clock spine, still leads.
+
 .. list-table::
    :header-rows: 1
 
