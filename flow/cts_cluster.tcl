@@ -101,7 +101,11 @@ detailed_placement
 # moves its tiles and SRAMs alike.
 estimate_parasitics -placement
 set balance_before [branch_latencies $muxes $tile_latency]
-set trunk_lines [hang_sram_clocks $sram_pins $muxes $tile_latency 60 170]
+# The window is 60 ps at FF to 170 ps at SS on extracted wires, where the
+# leads came out about 20 ps longer at SS and 10 ps at FF than these
+# placement estimates (R17: 152 to 173 ps at SS, 79 to 102 ps at FF). The
+# trunks are chosen against the window moved down by that much.
+set trunk_lines [hang_sram_clocks $sram_pins $muxes $tile_latency 55 140]
 detailed_placement
 estimate_parasitics -placement
 balance_branches $muxes $tile_latency
