@@ -99,17 +99,19 @@ driver = "BUFx4_ASAP7_75t_L"
 # SRAM address, enables, data and masks: the 170 ps lead, 55 ps of derated
 # setup and 25 ps of wire. Hold at the macro (55 ps) is met by the lead of
 # at least 60 ps, so the tile only has to launch after its own edge.
+# Their loads are the notch's wires and the SRAM pin, as the cluster's
+# extraction gives them (up to 17 fF to the stacked vector memory).
 [[timing.port]]
 name = "coef_*"
 modes = ["func"]
 output_ns = [0.0, 0.250]
-load_ff = 4
+load_ff = 8
 
 [[timing.port]]
 name = "vec*"
 modes = ["func"]
 output_ns = [0.0, 0.250]
-load_ff = 4
+load_ff = 20
 
 # Scalar and load broadcasts, ring settings and the reset come from top
 # registers in the central channel and fan out to all eight tiles, so the
@@ -168,3 +170,8 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# The outline at RTL freeze: the L at 58% utilization and its notch
+[[goal]]
+figure = "die_area_um2"
+max = 9952
