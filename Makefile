@@ -25,7 +25,10 @@ export THREADS PLATFORM_DIR
 
 LEVELS := tile cluster
 MODES := func shift capture
-STAGES := floorplan place cts route final
+# The cluster has an ECO stage on its routed database
+STAGES_tile := floorplan place cts route final
+STAGES_cluster := floorplan place cts route eco final
+STAGES := floorplan place cts route eco final
 
 # Levels: top module and sources from designs/LEVEL.json, constraints by mode
 json_resets = $(shell $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(entry["port"] for entry in [design["reset"], *(design.get("more_resets") or [])]))' $(1))
@@ -105,7 +108,10 @@ previous_floorplan :=
 previous_place := floorplan
 previous_cts := place
 previous_route := cts
+previous_eco := route
 previous_final := route
+previous_cluster_final := eco
+previous_stage = $(or $(previous_$(1)_$(2)),$(previous_$(2)))
 
 TILE_DIR := $(BUILD)/tile
 TILE_PLAN := $(TILE_DIR)/tile.plan
@@ -133,7 +139,7 @@ flow_named = $(patsubst $$flow_dir/%,flow/%,$(shell grep -ohE '[$$]flow_dir/[a-z
 flow_first = flow/$(2).tcl flow/$(2)_$(1).tcl flow/setup.tcl flow/plan_file.py
 stage_files = $(sort $(call flow_first,$(1),$(2)) $(call flow_named,$(call flow_first,$(1),$(2))) \
   $(call flow_named,$(call flow_named,$(call flow_first,$(1),$(2)))))
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) views,$(eval STAGE_FILES_$(level)_$(stage) := $(call stage_files,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)) views,$(eval STAGE_FILES_$(level)_$(stage) := $(call stage_files,$(level),$(stage)))))
 
 stage_environment = DESIGN=$(1) TOP=$(TOP_$(1)) STAGE=$(2) OUT_DIR=$(BUILD)/$(1) \
   NETLIST=$(BUILD)/$(1)/synth.v SDC=$(SDC_func_$(1)) SDC_SHIFT=$(SDC_shift_$(1)) SDC_CAPTURE=$(SDC_capture_$(1)) \
@@ -145,7 +151,7 @@ stage_environment = DESIGN=$(1) TOP=$(TOP_$(1)) STAGE=$(2) OUT_DIR=$(BUILD)/$(1)
 # tile's latency, and the final GDS takes the tile's
 TILE_FOR_CLUSTER := $(TILE_PLAN) $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TILE_LATENCY)
 tile_inputs = $(if $(filter cluster,$(1)),$(TILE_FOR_CLUSTER)$(if $(filter final views,$(2)), $(TILE_GDS)))
-stage_inputs = $(BUILD)/$(1)/$(if $(previous_$(2)),$(previous_$(2)).odb,synth.v) $(call tile_inputs,$(1),$(2))
+stage_inputs = $(BUILD)/$(1)/$(if $(call previous_stage,$(1),$(2)),$(call previous_stage,$(1),$(2)).odb,synth.v) $(call tile_inputs,$(1),$(2))
 
 # A stage whose checks fail exits non-zero after writing its database. The
 # database is kept as STAGE.failed.odb, so that make redoes the stage and no
@@ -177,7 +183,7 @@ $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
 endef
 
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES_$(level)),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # Files that the tile's stages write beside their databases
 $(TILE_PLAN): $(BUILD)/tile/floorplan.odb

@@ -3,7 +3,7 @@
 # leads, GDS with the tile's and a picture.
 #   OUT_DIR      build/cluster; gets final.odb, final.def, final.v, final.spef,
 #                final.gds, final.png, final.rpt and final_clock.rpt
-#   IN_DB        routed database (default OUT_DIR/route.odb)
+#   IN_DB        database after the ECO (default OUT_DIR/eco.odb)
 #   TILE_DIR     build/tile, with final.gds and clock_latency.txt
 #   TILE_LEF     the tile's abstract (default TILE_DIR/views/bcg_tile.lef)
 #   TILE_LIB     the tile's SS timing model; the FF one is read beside it
@@ -18,7 +18,7 @@ source $flow_dir/clock_cluster.tcl
 
 set out_dir [require_env OUT_DIR]
 set tile_dir [require_env TILE_DIR]
-set in_db $out_dir/route.odb
+set in_db $out_dir/eco.odb
 if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
   set in_db $::env(IN_DB)
 }
