@@ -168,6 +168,8 @@ module bcg_cluster_tb;
   logic [LOAD_LAST_BIT:0] file_check [MAX_LOAD_BEATS];
   logic [TOKEN_LINE_BITS-1:0] token_check [MAX_SUMS];
   int case_sum_count = 0;
+  logic [35:0] case_broadcasts [MAX_BROADCASTS];
+  bit case_whole_iteration = 1'b0;
   logic [127:0] expected_x [UNLOAD_BEATS];
 
   // Core edges and the bench's copy of the core reset pipeline
@@ -829,6 +831,22 @@ module bcg_cluster_tb;
       fail($sformatf("case %s: chains.hex has %0d allreduces, sums.hex %0d", name, count, case_sum_count));
       ok = 1'b0;
     end
+
+    // The last iteration ran sweeps A, B and C when an OMEGA follows the last BETA
+    for (int i = 0; i < MAX_BROADCASTS; i++) case_broadcasts[i] = '0;
+    $readmemh({folder, "broadcasts.hex"}, case_broadcasts);
+    read_again({folder, "broadcasts.hex"});
+    count = 0;
+    case_whole_iteration = 1'b0;
+    while (count < MAX_BROADCASTS && case_broadcasts[count] == file_check[count][35:0]) begin
+      if (case_broadcasts[count][BROADCAST_KIND_LSB +: 4] == KIND_BETA) case_whole_iteration = 1'b0;
+      if (case_broadcasts[count][BROADCAST_KIND_LSB +: 4] == KIND_OMEGA) case_whole_iteration = 1'b1;
+      count++;
+    end
+    if (count == 0) begin
+      fail($sformatf("case %s: broadcasts.hex is missing or empty", name));
+      ok = 1'b0;
+    end
   endtask
 
   task automatic load_case();
@@ -986,6 +1004,27 @@ module bcg_cluster_tb;
     end
     if (!status[STATUS_CORE_READY_BIT]) fail($sformatf("%s: core ready low after the solve", what));
     note($sformatf("%s: state %0d after %0d iterations", what, status[2:0], status[STATUS_ITERATIONS_LSB +: 16]));
+    check_issue(what);
+  endtask
+
+  // ISSUE is tile 0's last A, B and C from first to last issue. Only the halo links stall a sweep, and with
+  // the cluster's edges missing every value comes from a neighbour in step, so each slot issues at once.
+  // Wrapped links pass through the bench's delays, where stalls only add. A solve whose last iteration ended
+  // before sweep C leaves ISSUE to sweeps of an older iteration, which the specification does not pin down.
+  // The copy is read after the settling time, so that it was made after the final state.
+  task automatic check_issue(input string what);
+    logic [31:0] issue;
+    if (!case_whole_iteration) return;
+    u_ring.wait_cycles(COPY_SETTLE_RING_CYCLES);
+    u_ring.read(REG_ISSUE, issue);
+    note($sformatf("%s: ISSUE %0d", what, issue));
+    if (halo_wrap) begin
+      if (issue < ISSUE_CYCLES || issue > 32'hFFFF) begin
+        fail($sformatf("%s: ISSUE reads %0d, expected at least %0d", what, issue, ISSUE_CYCLES));
+      end
+    end else if (issue != ISSUE_CYCLES) begin
+      fail($sformatf("%s: ISSUE reads %0d, expected %0d", what, issue, ISSUE_CYCLES));
+    end
   endtask
 
   function automatic longint solve_budget();

@@ -92,6 +92,15 @@ package bench_pkg;
   localparam int STATUS_STREAM_BUSY_BIT = 4;
   localparam int STATUS_ITERATIONS_LSB = 16;
 
+  // Scalar broadcast kinds
+  localparam logic [3:0] KIND_BETA = 4'd1;
+  localparam logic [3:0] KIND_OMEGA = 4'd3;
+
+  // Issue cycles of one iteration with two lanes: sweeps A, B and C of 72, 88 and 32 four-cycle slots
+  localparam int SLOT_CYCLES = 4;
+  localparam int ITERATION_SLOTS = 72 + 88 + 32;
+  localparam logic [31:0] ISSUE_CYCLES = SLOT_CYCLES * ITERATION_SLOTS;
+
   // Load stream
   localparam logic [7:0] LOAD_OPCODE = 8'h01;
   localparam logic [2:0] TARGET_VECTOR1 = 3'd2;
@@ -113,6 +122,8 @@ package bench_pkg;
   localparam int SUMMARY_RING_WRITES = 1;
   localparam int SUMMARY_STATE = 2;
   localparam int SUMMARY_ITERATIONS = 3;
+  localparam int MAX_BROADCASTS = 512;
+  localparam int BROADCAST_KIND_LSB = 32;
   localparam int LOAD_LAST_BIT = 128;
 
   // Chain timestamps kept per port

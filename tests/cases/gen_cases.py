@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import cluster  # noqa: E402
 from cluster import (COEFFICIENTS, KIND_CONFIRM, KIND_NAMES, POINTS, TILES, Problem,  # noqa: E402
                      coefficient_words, padded_program, problem_from_memories, solve, vector_words)
-from fp32 import (NEGATIVE_ZERO, POSITIVE_INFINITY, POSITIVE_ZERO, from_float, is_nan, is_zero,  # noqa: E402
+from fp32 import (NEGATIVE_ZERO, POSITIVE_INFINITY, POSITIVE_ZERO, fma32, from_float, is_nan, is_zero,  # noqa: E402
                   to_float)
 
 CASE_FOLDER = Path(__file__).resolve().parent
@@ -338,6 +338,79 @@ def case_rho_sign():
     return problem, "couplings of both signs: rho changes sign, so rho / rho_old is negative before a BETA"
 
 
+# Leading-one place of each point's INIT residual in its lane's 75-bit window, repeating every 24 points
+CANCEL_PLACES = 24
+
+
+def cancelling_point(rng, place):
+    """Centre, guess and b for which b - centre * guess keeps only the product's bits below b's last place.
+
+    With centre = (1 + u 2^-23) 2^s and guess = 1 + v 2^-23 the exact product is b = (1 + (u + v) 2^-23) 2^s
+    plus u v 2^(s-46), so the FMA's window holds 2 u v and its leading one sits at the place asked for when
+    u v lies in [2^(place-1), 2^place). s = 24 - place puts every residual in [2^-23, 2^-22), so that each
+    point weighs alike in (r, r).
+    """
+    while True:
+        u = rng.randint(1, 1 << ((place + 1) // 2))
+        v = rng.randint(1, 1 << ((place + 1) // 2))
+        if (1 << (place - 1)) <= u * v < (1 << place):
+            break
+    scale = 2.0 ** (24 - place)
+    sign = rng.choice((-1.0, 1.0))
+    centre = bits(sign * (1.0 + u * 2.0 ** -23) * scale)
+    guess = bits(1.0 + v * 2.0 ** -23)
+    rhs = bits(sign * (1.0 + (u + v) * 2.0 ** -23) * scale)
+    residual = bits(-sign * u * v * 2.0 ** -46 * scale)
+    return centre, guess, rhs, residual
+
+
+def case_fma_cancel():
+    # A diagonal, so INIT's residual is b - c0 x0 from the centre term, and the other six terms add a zero.
+    # Each point cancels all of b's 24 bits and leaves the product's low bits, with the leading one at window
+    # place 1 to 24, and every place falls in both lanes of every tile. (r, r) is tiny against (b, b), so the
+    # solve is confirmed at INIT.
+    rng = random.Random(114)
+    centre = []
+    rhs = []
+    x0 = []
+    residuals = []
+    for tile in range(TILES):
+        points = [cancelling_point(rng, 1 + (k // 2 + 5 * tile) % CANCEL_PLACES) for k in range(POINTS)]
+        centre.append([point[0] for point in points])
+        x0.append([point[1] for point in points])
+        rhs.append([point[2] for point in points])
+        residuals.append([point[3] for point in points])
+    problem = diagonal_problem(centre, rhs, x0, tol2=bits(1e-20))
+    for tile in range(TILES):
+        for k in range(POINTS):
+            if fma32(centre[tile][k], x0[tile][k], rhs[tile][k], True) != residuals[tile][k]:
+                raise ValueError(f"fma_cancel: tile {tile} point {k} does not cancel as built")
+    return problem, "INIT's b - c0 x0 cancels b's 24 bits at every point, leading one at window places 1 to 24"
+
+
+# Tile 0's points that carry an infinity: a guess of +inf at an even point (lane 0) behind a zero centre
+# coefficient, and a b whose square overflows at an odd point (lane 1) with k mod 8 = 1
+INFINITE_GUESS_POINT = 20
+HUGE_RHS_POINT = 41
+
+
+def case_infinity():
+    # In tile 0 point 20 the centre term is +0 x +inf, a NaN, while its neighbours' terms on the same guess
+    # (points 19 and 21, tile 1's west and tile 7's south terms) give infinities. (r0, r0) is therefore a
+    # NaN, and it would be +inf if lane 0 took the guess for a finite number. b = 2^70 at point 41 makes
+    # tile 0's partial sum P1 of (b, b) +inf, the second operand of the fold's first add, so (b, b) is +inf
+    # and stops the solve with ERROR before rho is used. x is never written and keeps its +inf.
+    rng = random.Random(115)
+    coefficients = regular_operator(rng, 1.15, shared=True)
+    rhs = random_vector(rng, -1.0, 1.0)
+    x0 = random_vector(rng, -0.2, 0.2)
+    coefficients[0][0][INFINITE_GUESS_POINT] = POSITIVE_ZERO
+    x0[0][INFINITE_GUESS_POINT] = POSITIVE_INFINITY
+    rhs[0][HUGE_RHS_POINT] = bits(2.0 ** 70)
+    problem = Problem(coefficients=coefficients, rhs=rhs, x0=x0, tol2=bits(1e-8), maxiter=40)
+    return problem, "+0 x +inf in lane 0 and an infinite partial sum of (b, b) in lane 1: error after INIT"
+
+
 ZERO_X_PROGRAM = (
     cluster.sweep(cluster.SWEEP_INIT),
     cluster.sweep(cluster.SWEEP_ZERO_X),
@@ -386,6 +459,8 @@ CASES = {
     "tol_infinite": case_tol_infinite,
     "zero_x": case_zero_x,
     "rho_sign": case_rho_sign,
+    "fma_cancel": case_fma_cancel,
+    "infinity": case_infinity,
 }
 
 
@@ -408,6 +483,8 @@ def outcome_checks(name, result):
         "tol_infinite": (cluster.STATE_CONVERGED, lambda n: n == 0),
         "zero_x": (cluster.STATE_CONVERGED, lambda n: 2 <= n <= MAX_ITERATIONS),
         "rho_sign": (cluster.STATE_CONVERGED, lambda n: 4 <= n <= MAX_ITERATIONS),
+        "fma_cancel": (cluster.STATE_CONVERGED, lambda n: n == 0),
+        "infinity": (cluster.STATE_ERROR, lambda n: n == 0),
     }
     state, iterations_fit = expected[name]
     problems = []
@@ -445,6 +522,20 @@ def outcome_checks(name, result):
         flips = [i for i in range(1, len(rho)) if (rho[i] ^ rho[i - 1]) >> 31 and not is_zero(rho[i])]
         if not flips or flips[0] >= result.iterations:
             problems.append("rho never changes sign before a BETA")
+    if name == "fma_cancel":
+        sums = {record.name: record.total for record in result.allreduces}
+        if kinds != [KIND_CONFIRM, cluster.KIND_DONE] or is_zero(sums["r0r0"]) or sums["rr"] != sums["r0r0"]:
+            problems.append("is not confirmed at INIT with a nonzero (r, r)")
+    if name == "infinity":
+        sums = {record.name: record for record in result.allreduces}
+        bb = sums.get("bb")
+        r0r0 = sums.get("r0r0")
+        if kinds != [cluster.KIND_ERROR] or bb is None or bb.local[0] != POSITIVE_INFINITY \
+                or bb.total != POSITIVE_INFINITY or r0r0 is None or not is_nan(r0r0.local[0]):
+            problems.append("(b, b) is not +inf from tile 0, or tile 0's (r0, r0) is not a NaN")
+        for tile in (1, 7):
+            if r0r0 is None or r0r0.local[tile] != POSITIVE_INFINITY:
+                problems.append(f"tile {tile}'s (r0, r0) is not +inf")
     if name == "zero_x" and result.sweeps[:2] != ["INIT", "ZERO_X"]:
         problems.append("ZERO_X does not follow INIT")
     for tile in range(TILES):
