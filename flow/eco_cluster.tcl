@@ -44,6 +44,11 @@ set block [ord::get_db_block]
 extract_parasitics -ext_model_file $rules
 write_spef $out_dir/eco_before.spef
 read_spef $out_dir/eco_before.spef
+# The port budgets count from the mean clock arrival, which the constraints
+# measure when they are read: read them again on the extracted wires, as
+# sign-off reads them. Read before the extraction, they had put one scan
+# input path 23 ps from where it stands (-2.9 ps of hold in shift mode).
+read_modes_again
 set before [scene_slacks]
 
 # Cells and connections before the repair
@@ -124,6 +129,7 @@ save_stage $out_dir eco
 extract_parasitics -ext_model_file $rules
 write_spef $out_dir/eco.spef
 read_spef $out_dir/eco.spef
+read_modes_again
 set after [scene_slacks]
 set lines [list "eco_cells [llength $touched_cells]" "eco_nets $rerouted" "router_markers $markers" \
   "antenna_violations $antennas"]

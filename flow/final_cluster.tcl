@@ -52,6 +52,7 @@ set markers [count_markers $out_dir/final_drc.rpt]
 extract_parasitics -ext_model_file $rules
 write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef
+read_modes_again
 set slacks [scene_slacks]
 
 # Sign-off holds the nets of scan enable and test mode to the slew limit too,
