@@ -37,6 +37,7 @@ STRINGS = 16
 TILES = 8
 HEADER = re.compile(r"^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)$")
 MEMBER = re.compile(r"^\s+(\S+) (\S+)$")
+FIRST_STAGE = re.compile(r"^first_stage (\S+)$")
 
 
 class ChainError(Exception):
@@ -44,7 +45,9 @@ class ChainError(Exception):
 
 
 def read_chain_file(path):
+    """Chains, and the synchronizers' first stages that no chain may end on."""
     chains = []
+    first_stages = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
@@ -57,6 +60,10 @@ def read_chain_file(path):
                     raise ChainError(f"{path}:{number}: chain {chain} joins scan_in[{port_in}] to scan_out[{port_out}]")
                 chains.append({"chain": chain, "port": port_in, "length": length, "cells": [], "line": number})
                 continue
+            first_stage = FIRST_STAGE.match(line)
+            if first_stage and not chains:
+                first_stages.append(netlist.normalize_name(first_stage.group(1)))
+                continue
             member = MEMBER.match(line)
             if member and chains:
                 chains[-1]["cells"].append((netlist.normalize_name(member.group(1)), member.group(2)))
@@ -68,7 +75,7 @@ def read_chain_file(path):
         if chain["length"] != len(chain["cells"]):
             raise ChainError(f"{path}:{chain['line']}: chain {chain['chain']} says {chain['length']} cells "
                              f"and lists {len(chain['cells'])}")
-    return chains
+    return chains, first_stages
 
 
 def balance(lengths):
@@ -106,7 +113,7 @@ def main():
             print(f"chains: FAIL, {path} does not exist")
             return 1
     try:
-        chains = read_chain_file(arguments.chains)
+        chains, first_stages = read_chain_file(arguments.chains)
         modules = netlist.parse_files(arguments.netlists)
         top = netlist.find_top(modules, arguments.top or settings["top"])
         flat = netlist.Flat(modules, top)
@@ -160,6 +167,9 @@ def main():
                 problems.append(f"chain {chain['chain']} lists {name}, which is not a scan flip-flop of {top}")
             elif own[name].master != master:
                 problems.append(f"chain {chain['chain']} lists {name} as {master}, the netlist as {own[name].master}")
+    for chain in chains:
+        if chain["cells"] and chain["cells"][-1][0] in first_stages:
+            problems.append(f"chain {chain['chain']} ends on {chain['cells'][-1][0]}, a synchronizer's first stage")
     missing = sorted(set(own) - set(placed))
     if missing:
         problems.append(f"{len(missing)} scan flip-flops are on no chain, such as {missing[0]}")

@@ -81,3 +81,26 @@ def test_cluster_without_the_tile_netlist_fails(run, cases):
                  f"{cases}/cluster.v")
     assert result.code == 1
     assert "the netlist of bcg_tile is needed" in result.output
+
+
+def test_chain_ending_on_a_synchronizer_first_stage_fails(run, cases, tmp_path):
+    lines = open(f"{cases}/tile.chains").read().splitlines()
+    chain_end = None
+    for index, line in enumerate(lines):
+        if line.startswith("chain 1 "):
+            chain_end = lines[index - 1].split()[0]
+    assert chain_end
+    first_stages = [f"first_stage {chain_end}", "first_stage u_core.not_on_any_chain"]
+    (tmp_path / "first_stage.chains").write_text("\n".join(first_stages + lines) + "\n")
+    result = run("scripts/chains.py", "--level", "tile", "--chains", f"{tmp_path}/first_stage.chains",
+                 f"{cases}/tile.v")
+    assert result.code == 1, result.output
+    assert f"chain 0 ends on {chain_end.replace(chr(92), '')}, a synchronizer's first stage" in result.output
+
+
+def test_first_stages_on_no_chain_end_pass(run, cases, tmp_path):
+    lines = open(f"{cases}/tile.chains").read().splitlines()
+    (tmp_path / "first_stage.chains").write_text("\n".join(["first_stage u_core.elsewhere"] + lines) + "\n")
+    result = run("scripts/chains.py", "--level", "tile", "--chains", f"{tmp_path}/first_stage.chains",
+                 f"{cases}/tile.v")
+    assert result.code == 0, result.output
