@@ -234,15 +234,19 @@ handoff: $(HANDOFF_FILES_tile) $(HANDOFF_FILES_cluster)
 	cd $(HANDOFF) && sha256sum */* > manifest.sha256
 	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && ls -l */*
 
-# The README's picture: the cluster's latest routed layout, drawn by
-# flow/picture.tcl and shrunk to 700 pixels
-DOC_PICTURE_DEF ?= $(BUILD)/cluster/route.def
+# The README's pictures: the cluster's and the tile's final layouts, drawn by
+# flow/picture.tcl and shrunk to 700 and 420 pixels
+DOC_PICTURE_DEF ?= $(BUILD)/cluster/final.def
+DOC_TILE_PICTURE_DEF ?= $(BUILD)/tile/final.def
 .PHONY: doc-picture
 doc-picture:
 	mkdir -p $(BUILD)/doc
 	QT_QPA_PLATFORM=offscreen DEF=$(DOC_PICTURE_DEF) IMAGE=$(BUILD)/doc/layout.png \
 	  BLOCK_LEFS=$(TILE_LEF) WIDTH=900 openroad -exit -no_init flow/picture.tcl > $(BUILD)/doc/picture.log 2>&1
 	convert $(BUILD)/doc/layout.png -resize 700x -strip -colors 64 doc/layout.png
+	QT_QPA_PLATFORM=offscreen DEF=$(DOC_TILE_PICTURE_DEF) IMAGE=$(BUILD)/doc/tile_layout.png \
+	  WIDTH=700 openroad -exit -no_init flow/picture.tcl > $(BUILD)/doc/tile_picture.log 2>&1
+	convert $(BUILD)/doc/tile_layout.png -resize 420x -strip -colors 64 doc/tile_layout.png
 
 # Sign-off: every level from its final layout, the tile first, since the
 # cluster's check of its levels reads the tile's own run
