@@ -21,7 +21,12 @@ source constraints/cluster_common.sdc
 # Every port against its own phase clock
 source /opt/signoff/sdc.tcl
 set phase0 [at_mean_arrival scan_clk0]
-set phase3 [at_mean_arrival scan_clk3]
+# Phase 3 clocks no register of the top, only tiles 6 and 7, and sign-off
+# counts no macro as a sink of the tree, so the strings' budget starts at
+# the clock's edge at the port. In the router's timer the same call found
+# a reference pin, and hold repair left these paths 0.3 to 0.5 ns short of
+# what sign-off asks.
+set phase3 [list -clock scan_clk3]
 
 # Strings of tile chains enter tile 7 on phase 3
 set string_names {}

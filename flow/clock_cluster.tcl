@@ -40,8 +40,7 @@ proc clock_muxes {functional_clocks scan_clocks} {
   set block [ord::get_db_block]
   set muxes [dict create]
   foreach functional $functional_clocks {
-    set functional_net [[$block findBTerm $functional] getNet]
-    foreach iterm [$functional_net getITerms] {
+    foreach iterm [port_loads [$block findBTerm $functional]] {
       set inst [$iterm getInst]
       set group ""
       foreach input [$inst getITerms] {
@@ -49,8 +48,8 @@ proc clock_muxes {functional_clocks scan_clocks} {
         if {$net eq "NULL"} {
           continue
         }
-        foreach bterm [$net getBTerms] {
-          set index [lsearch $scan_clocks [$bterm getName]]
+        foreach port [net_ports $net] {
+          set index [lsearch $scan_clocks $port]
           if {$index >= 0} {
             set group $index
           }
@@ -67,6 +66,36 @@ proc clock_muxes {functional_clocks scan_clocks} {
     error "found [dict size $muxes] clock muxes, not 5: [dict keys $muxes]"
   }
   return $muxes
+}
+
+# Loads of a port's net, through the port's own buffer if it has one
+proc port_loads {bterm} {
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match *_port_buffer* [$inst getName]]} {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Ports that drive a net, directly or through a port buffer
+proc net_ports {net} {
+  set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match *_port_buffer* [$inst getName]]} {
+      lappend ports {*}[lmap bterm [[[$inst findITerm A] getNet] getBTerms] {$bterm getName}]
+    }
+  }
+  return $ports
 }
 
 # The muxes side by side in the row beside the clock ports, fixed there

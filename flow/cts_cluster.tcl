@@ -68,6 +68,14 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 unbuffer_clock_ports $clock_ports
+# One clock buffer at each clock port instead, beside the muxes: sign-off
+# wants a buffer between every port and the logic.
+foreach port $clock_ports {
+  set box [[$block findBTerm $port] getBBox]
+  lassign [nearest_row_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port -location [list [to_microns $x] [to_microns $y]]
+}
 estimate_parasitics -placement
 repair_design_all_nets {scan_en test_mode} -slew_margin 15
 detailed_placement

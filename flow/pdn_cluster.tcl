@@ -1,5 +1,5 @@
 # Cluster power grid: rails in the channels, M7 straps onto the tiles' M6
-# pins and the SRAM grids, M8 and M9 pairs under the bump rows and columns.
+# pins and the SRAM grids, an M8 mesh, and M9 pairs under the bump columns.
 # Sourced by floorplan_cluster.tcl with $plan set.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -18,18 +18,25 @@ lassign [lindex [dict get $plan top_m7] 0] m7_pitch m7_first m7_width m7_spacing
 set tile0_x [lindex [lindex [dict get $plan tile] 0] 3]
 set m7_offset [expr {fmod($tile0_x + $m7_first, $m7_pitch)}]
 
-# M8 and M9 pairs centred under the bumps
+# M9 pairs centred under the bump columns. M8 carries no signal, so its pairs
+# run every 5.4 um: with M8 only under the bump rows, 50 um apart, the
+# current of the north border and of each SRAM ran up to 33 um along one
+# 0.544 um M7 strap, and sign-off read 12.4% of drop at the second row's
+# stacked SRAMs and 8.8% at the cells beside them (S07).
 lassign [lindex [dict get $plan bump_grid] 0] bump_x0 bump_y0 bump_columns bump_rows bump_pitch
 set mesh_width 1.6
 set mesh_spacing 2.0
 set mesh_offset [expr {$mesh_width + $mesh_spacing / 2}]
+set m8_width 1.2
+set m8_spacing 1.5
+set m8_pitch 5.4
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_y0 - $mesh_offset}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {fmod($bump_y0 - $mesh_offset, $m8_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
   -offset [expr {$bump_x0 - $mesh_offset}]
 add_pdn_connect -grid core -layers {M1 M2}

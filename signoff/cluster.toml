@@ -1,8 +1,13 @@
 # Sign-off of the cluster top: eight hardened tiles, the scalar unit, link
 # stages, stream, ring and 32 SRAMs.
 # -D variant=shift judges power and IR drop on the shift run instead of the workload.
-include = ["signoff/cluster.limits.toml", "signoff/power-$variant.toml"]
+include = ["signoff/cluster.limits.toml", "signoff/power-$variant.toml", "signoff/cluster-sources.toml"]
 design = "designs/cluster.json"
+
+# The chip drives the four shift clocks from one scan controller: 0.5 ns apart
+# in shift mode and aligned in capture mode, and the test modes' constraints
+# time them together.
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [vars]
 variant = "func"
@@ -59,6 +64,36 @@ model = [
   "rtl/sram_port.sv",
   "rtl/bcg_tile.sv",
 ]
+
+# The register ring's crossings into and out of the core (interface
+# specification, register ring: crossing writes and ring-domain copies)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_status.acknowledge", "u_ring_node.u_status.request", "u_ring_node.u_write.acknowledge", "u_ring_node.u_write.request"]
+reason = "request and acknowledge levels of the write crossing and of the status copies, each into a two-flop synchroniser of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_node.u_ring_reset_sync.first"]
+reason = "the ring reset is asynchronous to clk; its synchronised copy resets the core halves of the ring crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_status.held_*"]
+to = ["u_ring_node.u_status.copy_*"]
+reason = "status held in the core domain and taken into the ring-domain copies only after the synchronised request; the held registers do not change until the acknowledgement"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_write.core_refused"]
+to = ["u_ring_node.u_frame.confirm_count", "u_ring_node.u_frame.write_status"]
+reason = "the core's answer to a crossing write, held until the acknowledgement and read in the ring domain only after its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_write.held_address", "u_ring_node.u_write.held_data"]
+reason = "a crossing write's address and data, held in the ring domain from the request until the acknowledgement, and taken by the core only after the synchronised request"
 
 [[inserted]]
 hold = { scan_en = 0 }
