@@ -33,11 +33,12 @@ source constraints/cluster_common.sdc
 source /opt/signoff/sdc.tcl
 set phase0 [at_mean_arrival scan_clk0]
 # Phase 3 clocks no register of the top, only tiles 6 and 7, and sign-off
-# counts no macro as a sink of the tree, so the strings' budget starts at
-# the clock's edge at the port. In the router's timer the same call found
-# a reference pin, and hold repair left these paths 0.3 to 0.5 ns short of
-# what sign-off asks.
-set phase3 [list -clock scan_clk3]
+# counts no macro as a sink of the tree: there at_mean_arrival gives the bare
+# clock, and the strings' budget started at the port's edge, 0.5 ns ahead of
+# the router's timer, which had found a reference pin (S07). The strings
+# enter tile 7, so their budget counts from the clock at its clock pin, in
+# both timers alike.
+set phase3 [list -clock scan_clk3 -reference_pin [get_pins u_tile7/clk]]
 
 # Strings of tile chains enter tile 7 on phase 3
 set string_names {}

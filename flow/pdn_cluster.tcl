@@ -40,7 +40,10 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
   -offset [expr {$bump_x0 - $mesh_offset}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails to M7 get the V6 pitch that the kit's spacing
+# needs: at the default pitch sign-off's deck found 29,759 V6 spacing
+# markers in them (S07).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # Default cut arrays between M8 and M9 break the kit's spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -41,6 +41,30 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Global route; overflow stops the stage
+# No top via from M3 to M6 within reach of a tile's own vias at its edges:
+# the abstract carries the tile's metal there but not its cuts, and sign-off's
+# deck found the top's V4 33 nm short of the tile's at its pins (S07). Pins
+# are reached on their own layer across the band.
+set band_out [microns 0.1]
+set band_in [microns 0.35]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bcg_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach layer {V3 V4 V5} {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    odb::dbObstruction_create $block $cut [expr {$x0 - $band_out}] [expr {$y0 - $band_out}] [expr {$x0 + $band_in}] [expr {$y1 + $band_out}]
+    odb::dbObstruction_create $block $cut [expr {$x1 - $band_in}] [expr {$y0 - $band_out}] [expr {$x1 + $band_out}] [expr {$y1 + $band_out}]
+    odb::dbObstruction_create $block $cut [expr {$x0 - $band_out}] [expr {$y0 - $band_out}] [expr {$x1 + $band_out}] [expr {$y0 + $band_in}]
+    odb::dbObstruction_create $block $cut [expr {$x0 - $band_out}] [expr {$y1 - $band_in}] [expr {$x1 + $band_out}] [expr {$y1 + $band_out}]
+  }
+}
+
 set usage [global_route_without_overflow $out_dir]
 estimate_parasitics -global_routing
 set global [scene_slacks]

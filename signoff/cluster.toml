@@ -76,7 +76,8 @@ reason = "request and acknowledge levels of the write crossing and of the status
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_node.u_ring_reset_sync.first"]
-reason = "the ring reset is asynchronous to clk; its synchronised copy resets the core halves of the ring crossings"
+modes = ["func"]
+reason = "the ring reset is asynchronous to clk; its synchronised copy resets the core halves of the ring crossings. In the test modes the ring domain runs on scan_clk0 and the tester drives ring_rst_n on that phase"
 
 [[crossing]]
 scheme = "qualified"
