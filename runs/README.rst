@@ -195,6 +195,69 @@ Every run that decided something has a record here. Figures are the flow's own r
      -
      -
      - 24 of 24 runs pass on the synthesized and final netlists
+   * - R14
+     - tile
+     - routed, outer pins spread
+     - +62.6
+     -
+     - +6.2
+     - 0
+     - 0
+     -
+   * - R15
+     - tile
+     - routed, clock root delay
+     - +38.9
+     -
+     - +5.8
+     - 0
+     - 0
+     - 65.87%
+   * - S05
+     - tile
+     - whole sign-off (FAIL: mutants, record)
+     - +54.8 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 4,149 um2
+   * - R16
+     - cluster
+     - detailed route on the exact abstract
+     - +17.1
+     -
+     - +7.0
+     - 0
+     - 0 (was 69)
+     - usage 10.48%
+   * - S06
+     - tile
+     - whole sign-off, SRAM outputs loaded (FAIL: a needless pending row)
+     - +67.6 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 4,118.6 um2
+   * - R17
+     - cluster
+     - ECO and final
+     - +3.2
+     - 0
+     - +1.9
+     - 0
+     - 0
+     -
+   * - S07
+     - cluster
+     - first whole sign-off (FAIL: crossings, macros, electrical, slack, IR, DRC, levels)
+     -
+     -
+     - -512 (strings, shift, SS)
+     -
+     - V6 29,759, V4 2 (deck)
+     - IR 12.4%
 
 Records
 -------

@@ -266,6 +266,15 @@ module bcg_cluster_tb;
     end
   end
 
+  // Outside test mode scan_en stays low, so no SI pin captures: the
+  // functional constraints take the scan inputs as false paths
+  always @(posedge clk) begin
+    if (!test_mode) begin
+      assert (scan_en === 1'b0)
+      else $error("scan_en high at a functional edge of clk");
+    end
+  end
+
   bcg_cluster dut (
     .clk(clk),
     .rst_n(rst_n),
