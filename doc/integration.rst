@@ -13,7 +13,7 @@ Clocks and test
 
 ``clk`` (900 MHz) and ``ring_clk`` (100 MHz, asynchronous) enter on the west edge at the central channel, with the four scan clocks, ``test_mode`` and ``scan_en``. ``test_mode`` and ``scan_en`` are static in each mode. The five clock muxes sit at the clock entry and one balanced tree follows, so the chip only has to keep the four scan clocks within 10 ps of each other at the cluster's ports in capture mode, and stagger them by 0.5 ns in shift mode with phase 0 first.
 
-The 24 scan inputs and outputs are on the west edge. Chains 0 to 15 are strings through the eight tiles from tile 7 to tile 0 (in on ``scan_clk3``, out on ``scan_clk0``); chains 16 to 23 are the top's, on ``scan_clk0``. ASAP7's scan flip-flop has only an inverted output, so the data inverts at every flip-flop of a chain; the chain definitions give each chain's length and polarity.
+The 24 scan inputs and outputs are on the west edge. Chains 0 to 15 are strings through the eight tiles from tile 7 to tile 0 (in on ``scan_clk3``, out on ``scan_clk0``); chains 16 to 23 are the top's, on ``scan_clk0``. The strings' input budget of 2.0 ns counts from ``scan_clk3`` at tile 7's clock pin; the other scan ports' counts from the mean arrival of ``scan_clk0`` at the top's registers. In functional mode the scan inputs are false paths, since ``scan_en`` is low. ASAP7's scan flip-flop has only an inverted output, so the data inverts at every flip-flop of a chain; the chain definitions give each chain's length and polarity.
 
 Resets
 ------
@@ -33,7 +33,7 @@ Clusters are addressed by position: a request's hop count is decreased at every 
 Power
 -----
 
-The supply grid expects bumps on a 50 um grid over the whole cluster, alternating VDD and VSS. The static IR drop budget of 3% at 1.25 times the power is shared as 1.7% for the top and 0.7% for the tile, and each 64x256 SRAM is counted at 3.0 mW and each 64x64 at 1.2 mW.
+The supply grid expects bumps on a 50 um grid over the whole cluster, alternating VDD and VSS, each landing on the M9 strap of its own net; sign-off feeds each supply at five points on that strap under each pad, and M8 carries a mesh of pairs every 5.4 um under M9. The static IR drop budget of 3% at 1.25 times the power is shared as 1.7% for the top and 0.7% for the tile, and each 64x256 SRAM is counted at 3.0 mW and each 64x64 at 1.2 mW.
 
 Throughput
 ----------
