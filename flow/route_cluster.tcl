@@ -45,6 +45,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the abstract carries the tile's metal there but not its cuts, and sign-off's
 # deck found the top's V4 33 nm short of the tile's at its pins (S07). Pins
 # are reached on their own layer across the band.
+set block [ord::get_db_block]
 set band_out [microns 0.1]
 set band_in [microns 0.35]
 foreach inst [$block getInsts] {
