@@ -75,7 +75,23 @@ set clock_lines [branch_latencies $muxes $tile_latency]
 lappend clock_lines {*}[branch_skews $muxes $tile_latency] {*}[sram_clock_leads $tile_latency]
 write_report $out_dir/final_clock.rpt $clock_lines
 
-set lines [list "drc_markers $markers"]
+# The scan inputs are false paths in functional mode, so the ends that they
+# alone reach (the SI pins at the heads of the top's chains and tile 7's
+# scan inputs) go untimed there; they must be timed in the test modes.
+set untimed {}
+set_mode shift
+foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only] {
+  tee -variable text -quiet [list report_checks -scenes shift_fast -path_delay min -to $pin -format end]
+  if {![regexp {\(MET\)|\(VIOLATED\)} $text]} {
+    lappend untimed [get_full_name $pin]
+  }
+}
+set_mode func
+set timed_state [expr {[llength $untimed] == 0 ? "pass" : "fail"}]
+check_run -note [list timed $timed_state "scan-input ends timed in shift mode; untimed: [llength $untimed] [lrange $untimed 0 3]"] \
+  {routed route_violations setup hold limits}
+
+set lines [list "drc_markers $markers" "scan_input_ends_untimed_in_shift [llength $untimed]"]
 lappend lines {*}$limit_lines {*}$slacks
 write_report $out_dir/final.rpt $lines
 puts [join $lines \n]
