@@ -96,6 +96,20 @@ scheme = "qualified"
 from = ["u_ring_node.u_write.held_address", "u_ring_node.u_write.held_data"]
 reason = "a crossing write's address and data, held in the ring domain from the request until the acknowledgement, and taken by the core only after the synchronised request"
 
+# Scan ports outside test mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the scan inputs are false paths in functional mode: they reach only SI pins, which scan_en low keeps from capturing (the bench asserts scan_en low at every clk edge outside test mode)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.u_status.copy_heads[11]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "top chain 19 ends on a ring-domain copy register; outside test mode its scan output carries nothing that the chip samples"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
