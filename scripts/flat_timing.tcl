@@ -95,17 +95,42 @@ guarded read_verilog $tile_netlist
 guarded read_verilog $cluster_netlist
 guarded link_design $top
 
-set tiles [get_cells -filter "ref_name == $tile" *]
-if {[llength $tiles] == 0} {
+# (the test modes' constraints use a variable named tiles of their own)
+set tile_cells [get_cells -filter "ref_name == $tile" *]
+if {[llength $tile_cells] == 0} {
   finish FAIL "$top holds no instance of $tile"
 }
 
-guarded read_sdc $sdc
+# In the flat view the tiles are modules, and a budget that counts from a
+# tile's clock pin counts from the first cell behind that pin instead
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+foreach {reference tile_name} [regexp -all -inline {\[get_pins (u_tile\d+)/clk\]} $text] {
+  set leaf ""
+  foreach pin [get_pins -of_objects [get_nets $tile_name/clk]] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+      set leaf [get_full_name $pin]
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    finish FAIL "no cell behind $tile_name/clk for the budget in $sdc"
+  }
+  set text [string map [list $reference "\[get_pins \{$leaf\}\]"] $text]
+}
+set flat_sdc [file join [setting FLAT_LOG_DIR build/flat_timing] flat_$mode.sdc]
+set channel [open $flat_sdc w]
+puts -nonewline $channel $text
+close $channel
+# The budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+guarded read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics: the top's, then the tile's for each instance
 guarded read_spef $cluster_spef
-foreach instance $tiles {
+foreach instance $tile_cells {
   guarded read_spef -path [get_full_name $instance] $tile_spef
 }
 
@@ -116,6 +141,26 @@ set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   finish FAIL "cannot read the parasitic annotation report: $annotation"
+}
+# Drivers with no load (the unused CON output of some full adders) have no
+# wire and no parasitics, and time nothing
+if {$unannotated > 0} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set listing [sta::redirect_string_end]
+  set dangling 0
+  foreach {line name} [regexp -all -inline -line {^ (\S+)$} $listing] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      incr dangling
+    }
+  }
+  puts "FLAT $mode $corner unannotated_drivers_without_loads $dangling"
+  set unannotated [expr {$unannotated - $dangling}]
 }
 puts "FLAT $mode $corner unannotated_drivers $unannotated partially $partial"
 if {$unannotated > 0 || $partial > 0} {
@@ -192,7 +237,7 @@ if {$corner eq "fast"} {
 
 # Clock lead of each tile's SRAMs over the tile's registers
 set tile_of [dict create]
-foreach instance $tiles {
+foreach instance $tile_cells {
   if {![regexp {(\d+)$} [get_full_name $instance] -> tile_index]} {
     finish FAIL "cannot tell the number of tile [get_full_name $instance]"
   }
@@ -260,7 +305,7 @@ if {$corner eq "fast"} {
   }
 }
 
-set text "$mode at $corner ([llength $tiles] tiles, [llength $srams] SRAMs): [join $figures {, }]"
+set text "$mode at $corner ([llength $tile_cells] tiles, [llength $srams] SRAMs): [join $figures {, }]"
 if {[llength $failures] > 0} {
   finish FAIL "$text; missed: [join $failures {, }]"
 }
