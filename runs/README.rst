@@ -258,6 +258,60 @@ Every run that decided something has a record here. Figures are the flow's own r
      -
      - V6 29,759, V4 2 (deck)
      - IR 12.4%
+   * - S08
+     - tile
+     - whole sign-off: PASS
+     - +67.6 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 4,118.6 um2, IR 0.20%
+   * - R18
+     - cluster
+     - final with M8 mesh, string budgets, port buffers
+     - +30.1
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - usage 10.44%
+   * - S09
+     - cluster
+     - second whole sign-off (FAIL: crossings, IR; open: macros, routing)
+     - +39.9 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0 (deck)
+     - IR 7.06%, 255 mW
+   * - S10
+     - tile
+     - shift-power variant, power and IR only
+     -
+     -
+     -
+     -
+     -
+     - 7.70 mW, IR 0.29%
+   * - S11
+     - cluster
+     - shift-power variant, power and IR only
+     -
+     -
+     -
+     -
+     -
+     - 147 mW, IR 3.06%
+   * - C02
+     - both
+     - own checks on the final netlists, flat timing
+     - -19.9 (flat, ports)
+     -
+     - -2.9 (flat, ports)
+     -
+     -
+     - ir_sum 9.08%
 
 Records
 -------

@@ -1,45 +1,55 @@
 # Malkoha-BCG cluster
 
-Malkoha-BCG is one cluster of a dataflow CFD and reservoir-simulation accelerator: eight solver elements (tiles) that run BiCGSTAB on a seven-point stencil in FP32, each on its own 64-point column, with the scalar unit, the link stages, the load/unload stream, the register ring and 32 SRAMs at the top. It is built on ASAP7 for 900 MHz, hardened as a tile placed eight times and a cluster top.
+Malkoha-BCG is one cluster of a dataflow CFD and reservoir-simulation accelerator: eight solver elements (tiles) that run BiCGSTAB on a seven-point stencil in FP32, each on its own 64-point column, with the scalar unit, the link stages, the load/unload stream, the register ring and 32 SRAMs at the top. It is built on ASAP7 for 900 MHz, hardened as a tile placed eight times and a cluster top: 256,500 cells in all (26,130 a tile, 47,494 at the top) on 452.7 x 229.0 um.
 
 ![Cluster layout](doc/layout.png)
 
-The figures below come from the runs named beside them, on the RTL and layout scripts of commit `de2e6b0` (records in [runs/](runs/README.rst)). **The design is not signed off**: the tile's one whole sign-off run (S02) failed four items, of which three have since been answered, the cluster has had no whole run, and the items under "Open" are misses.
+The figures below come from the runs named beside them (records in [runs/](runs/README.rst)); the layouts were built from commit `fd80f7c`, and later commits change only sign-off settings, the project's check scripts and documents. **The tile is signed off** (S08: `SIGNOFF PASS`). **The cluster is not**: its second whole sign-off (S09) fails on IR drop, and on crossings that have since been listed (a crossings run then passed); the fresh routing check at the tiles' pins and the macro overlap that the tiles' notches make stay open. "Open" below lists each miss.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.111 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | tile +64.7 ps (sign-off); cluster +13.0 ps after the clock tree, an estimate: not routed clean | S02, R12 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.8 ps (sign-off); cluster -14.9 ps at SRAM inputs of tiles 4 and 6, an estimate | S02, R13 |
-| test modes (shift, capture) | slack >= 0 | tile met at SS and FF (sign-off); cluster scan-in hold +16.8 ps at FF, an estimate | S02, R12 |
-| issue cycles of one iteration, two lanes | at most 768 | 768 | S01 |
-| reduction hop through a tile | at most 6 cycles | 5 | S01 |
-| SLVT share | at most 35% | tile 1.4% (routed), cluster 5.1% (synthesized) | C01 |
-| tile utilization over the L | 58% | 59.8% placed, 65.3% routed | R03, R10 |
-| channels between tiles | at most 12 um | 10.368 and 10.8 um | R11 |
-| skew within a shift phase | at most 100 ps | 29.3 to 31.3 ps at SS, an estimate before routing | R12 |
-| scan chains, balance within 10% | 16 per tile, 8 at the top | tile 16 chains of 339 to 340; top 8 chains of 643 to 644 | C01, R03 |
-| SRAM clock lead over the tile's registers | 60 ps at FF to 170 ps at SS | tiles 0 to 3 within; tiles 4 to 7 short at FF (tile 4: -5.8 to 5.2 ps) | R13 |
-| static IR drop, functional | tile 0.7%, top 1.7%, 3% summed at 1.25 times the power | tile 0.21% (sign-off); top not run | S02 |
-| static IR drop, shift with random chain data | as above | not run | |
-| router DRC markers | 0 | tile 0; cluster 69 (6 shorts) at the tiles' outer pins | S02, R13 |
-| coverage of lines and branches | 90% | 97.5% of lines, 95.3% of branches | S03 |
-| mutants caught, all / control | 85% / 70% | 28 of 30 (93%) / 16 of 20 (80%) | S03 |
-| cells | tile about 27,000, top 15,000 | tile 20,423 synthesized, 26,172 placed; top 17,739 synthesized | S02, R02 |
+| setup at SS, 1.111 ns, 30 ps uncertainty, 5% OCV | slack >= 0 | tile +67.6 ps; cluster +39.9 ps (sign-off) | S08, S09 |
+| hold, 8 ps uncertainty, every mode at SS, TT and FF | slack >= 0 | tile +6.1 ps; cluster +6.9 ps (sign-off) | S08, S09 |
+| test modes (shift, capture) | slack >= 0 | tile and cluster met at SS, TT and FF (sign-off) | S08, S09 |
+| flat timing across the hierarchy | slack >= 0 | setup -19.9 ps and hold -2.9 ps at SS, both at the cluster's own ports; hold at every SRAM pin +18.2 ps at FF | C02 |
+| issue cycles of one iteration, two lanes | at most 768 | 768, checked by the bench | S08 |
+| reduction hop through a tile | at most 6 cycles | 5 | S08 |
+| SLVT share | at most 35% | tile 1.3%, top 11.2% (final netlists) | C02 |
+| tile utilization over the L | 58% | 59.85% placed, 65.39% routed | C02, R16 |
+| channels between tiles | at most 12 um | 10.368 and 10.8 um | C02 |
+| skew within a shift phase | at most 100 ps | 24.8 to 49.0 ps at SS (extracted) | R18 |
+| scan chains, balance within 10% | 16 per tile, 8 at the top | tile 16 of 339 to 340; top 8 of 643 to 644; strings of 2712 to 2720; all shift a pattern through | C02 |
+| SRAM clock lead over the tile's registers | 60 ps at FF to 170 ps at SS | six tiles within; tile 1 51.4 ps at FF, tile 3 174.6 ps at SS (extracted) | R18 |
+| static IR drop, functional | tile 0.7%, top 1.7% | tile 0.21%; top 7.06% (VDD), 4.18% (VSS): missed | S08, S09 |
+| static IR drop, shift with random chain data | tile 0.7%, top 1.7% | tile 0.29%; top 3.06% (VDD), 1.84% (VSS): missed | S10, S11 |
+| summed IR drop at 1.25 times the power | 3% | 9.08% in functional mode, 4.18% in shift mode (VDD): missed | S09 |
+| DRC | clean | tile clean; cluster no judged marker (the deck on 212 of 1,058 windows); router markers 0 | S08, S09 |
+| coverage of lines and branches | 90% | tile 97.7% and 95.5%; cluster 97.9% and 96.0% | S08, S09 |
+| mutants caught, all / control | 85% / 70% | tile 30 of 30 / 17 of 20; cluster 28 of 30 / 16 of 20 | S08, S09 |
+| die area at RTL freeze | tile 9,952 um2, cluster 103,659 um2 (goals) | 9,951.7 and 103,658.4 um2 | S08, S09 |
+| power at TT, functional workload (shift run) | none | tile 6.50 mW (7.70 mW); cluster 255 mW (147 mW) | S08, S09 |
+
+## RTL freeze
+
+The RTL (`rtl/`) is frozen at commit `8eb0a7a`, its last change. Since then an RTL change needs a reason from a report, a review or a failing test; none has been made. The outlines at freeze are goals on `die_area_um2` in `signoff/tile.toml` and `signoff/cluster.toml`.
 
 ## Closed and open
 
 Closed:
 
-- The specification, interface specification and review table, the bit-exact reference model and its generated cases, the full-size RTL of both levels with `LANES = 2`, and the self-checking cluster testbench (12 runs) that passes in Verilator as sign-off runs it and in the project's simulator.
-- The tile from synthesis through routing, GDS and its hand-off views. Its first whole sign-off passed every layout, timing, power, IR, DRC and LVS check (S02).
+- The specification, interface specification and review table, the bit-exact reference model and its generated cases, the full-size RTL of both levels with `LANES = 2`, and the self-checking cluster testbench (12 runs, checking ISSUE against 768).
+- The tile, from synthesis through GDS and views, signed off in every mode (S08), and its shift-power variant (S10).
+- The cluster routed with no router marker, with an ECO stage on the routed database, GDS and views; its timing, electrical limits, crossings of the ring, equivalence, LVS, gate simulation, coverage and power pass at sign-off (S09).
+- Scan: 16 chains a tile and 8 at the top, shifted through on the final netlists in four staggered phases; the four-state reset check on the final netlists.
 - CI (`make check`) on a clean clone.
 
-Open (each also stands in `signoff/pending` where sign-off judges it, or in the runs):
+Open (each also stands in `signoff/pending`, or in the runs):
 
-- The cluster is not routed clean: detailed routing leaves 69 markers at the tiles' outer pins, which need the tile's outer pins placed again with room by the straps (R13). No cluster GDS, views or sign-off run exist yet, so the cluster's timing figures above are estimates before routing.
-- The SRAM clocks of the second row (tiles 4 to 7) lead the tiles' registers by less than 60 ps at FF, and 197 SRAM inputs of tiles 4 and 6 miss hold by up to 14.9 ps (R13).
-- The tile's record row (`runs/signoff.csv`) and the shift-mode sign-off variants of both levels; flat timing across the hierarchy and the summed IR drop wait for the routed cluster. The tile's gate-level simulation passes on the final bench (S04).
-- RTL freeze is not declared.
+- IR drop at the top: 7.06% (VDD), 4.18% (VSS) in functional mode against 1.7%, worst at the second row's stacked SRAMs; the supply is fed at the bumps over thin M9, and needs denser or wider M9 straps (S09).
+- Sign-off's fresh routing check counts end-of-line keep-out markers where top wires end at the tiles' pins, against the abstract's obstruction beyond each pin (S07, S09).
+- The SRAMs in the tiles' notches count as overlapping the tiles for sign-off's macro check (a `tool:` row; `flow/check_floorplan.py` stands in).
+- The SRAM clock leads of tiles 1 and 3 (R18), and flat timing's misses at the cluster's own ports (C02).
+- The shift-power variants ran only their power and IR checks (S10, S11); the whole runs in func, shift and capture are S08 and S09.
 
 ## Using the repository
 
