@@ -37,9 +37,12 @@ mode and corner. Its first run on the routed cluster failed to run at all
     flat_timing: FAIL, capture at slow: setup 1756.7 ps, hold -2.6 ps, greatest SRAM clock lead 184.3 ps
     flat_timing: FAIL, capture at fast: setup 2308.0 ps, hold -1.5 ps, SRAM hold 18.2 ps, least SRAM clock lead 38.5 ps
 
-Hold at every SRAM pin is met at FF (+18.2 ps). The setup and hold misses
-all lie at the cluster's own output ports (``m_axis_tdata`` setup -19.9 ps,
-``halo_n0_tx_data[18]`` hold -2.9 ps): the flat view takes the mean clock
+Hold at every SRAM pin is met at FF (+18.2 ps), and every SI hop of the
+shift and capture modes at FF by at least +6.1 ps (``u_tile0/u_load.unload_data[52]``).
+The setup and hold misses all lie at the cluster's own ports
+(``m_axis_tdata`` setup -19.9 ps and ``halo_n0_tx_data[18]`` hold -2.9 ps
+in functional mode, ``ring_rst_n`` into its synchroniser's first stage
+-1.5 ps in the test modes at FF): the flat view takes the mean clock
 arrival over the tiles' registers too, and so counts the ports' budgets
 from another reference pin than sign-off, which passes these ports at the
 top (S09). No register-to-register path across the hierarchy misses. The
