@@ -331,7 +331,7 @@ The tile's and the cluster's final sizes come from the first synthesis; runs/ re
 Power grid and IR drop
 ----------------------
 
-Bumps lie on a 50 um grid over the whole cluster, alternating VDD and VSS like a chequerboard. The top's mesh runs on M8 and M9 under the bumps, with M7 straps that drop onto the tiles' M6 supply pins and, through M5 and M4, onto the SRAMs' supply pins. The tile uses M1 and M2 rails with M5 and M6 straps, denser over the FMA lanes, and exposes its M6 straps as pins over the L.
+Bumps lie on a 50 um grid over the whole cluster, alternating VDD and VSS like a chequerboard. The top's mesh runs on M9 under the bump columns and on M8 in pairs every 5.4 um, with M7 straps that drop onto the tiles' M6 supply pins and, through M5 and M4, onto the SRAMs' supply pins. The tile uses M1 and M2 rails with M5 and M6 straps, denser over the FMA lanes, and exposes its M6 straps as pins over the L.
 
 Static drop is linear in current, so the limit of 3% at 1.25 times the power is 2.4% at the power that sign-off computes. The levels' drops add, so the budget is 1.7% for the top (bumps to the tile pins and the top's cells) and 0.7% for the tile (its pins to its cells), in functional mode and again in shift mode with random chain data. Each 64x256 counts 3.0 mW and each 64x64 1.2 mW in both modes.
 
