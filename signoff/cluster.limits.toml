@@ -117,3 +117,8 @@ max = 768
 [[goal]]
 figure = "bench_hop_cycles"
 max = 6
+
+# Outline at RTL freeze: eight tiles, channels of at most 12 um and the borders.
+[[goal]]
+figure = "die_area_um2"
+max = 103659

@@ -115,9 +115,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched by the layout flow; the RTL ties scan_out low and reads no scan_in"
-
-# The outline at RTL freeze: eight tiles of the 58% L, 10.368 and 10.8 um
-# channels, 6 um borders and the 17.28 um south border
-[[goal]]
-figure = "die_area_um2"
-max = 103659

@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift", "capture"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the L at 58% utilization with its notch, as a bounding box.
+[[goal]]
+figure = "die_area_um2"
+max = 9952

@@ -170,8 +170,3 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
-
-# The outline at RTL freeze: the L at 58% utilization and its notch
-[[goal]]
-figure = "die_area_um2"
-max = 9952
