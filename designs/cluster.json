@@ -4,6 +4,7 @@
     "rtl/booth_multiplier.sv",
     "rtl/chain_adder.sv",
     "rtl/chain_node.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/coef_sram.sv",
     "rtl/dot_accumulator.sv",

@@ -35,6 +35,7 @@
     "top": "bcg_cluster_tb",
     "files": [
       "rtl/clock_mux.sv",
+      "rtl/clock_gate.sv",
       "rtl/coef_sram.sv",
       "rtl/fp_div.sv",
       "rtl/fp_mul.sv",

@@ -16,8 +16,18 @@ module coef_sram (
   assign enable = ce & ~scan_en;
   assign write_enable = we & ~scan_en;
 
+  // The clock runs only in the cycles that access the macro: it draws its
+  // clock pin's energy on every edge, enabled or not
+  logic gated_clk;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .gated_clk (gated_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (addr),

@@ -18,9 +18,26 @@ module vec_sram (
   assign read_enable = ren & ~scan_en;
   assign write_enable = wen & ~scan_en;
 
+  // Each port's clock runs only in the cycles that it reads or writes: the
+  // macro draws its clock pins' energy on every edge, enabled or not
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_read_clock_gate (
+    .clk       (clk),
+    .enable    (read_enable),
+    .gated_clk (read_clk)
+  );
+
+  clock_gate u_write_clock_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .gated_clk (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
     .waddr_in  (waddr),

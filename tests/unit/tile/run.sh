@@ -40,7 +40,8 @@ list=$out/tile.f
 : > "$list"
 for source in booth_multiplier leading_zero_counter fma_lane fp_add sram_port halo_fifo halo_sender \
               chain_node chain_adder dot_accumulator load_unit operand_window lane_operands slot_decode \
-              sequencer bcg_tile link_stage coef_sram vec_sram models/fakeram7_64x256 models/fakeregfile_64x64; do
+              sequencer bcg_tile link_stage clock_gate coef_sram vec_sram models/fakeram7_64x256 models/fakeregfile_64x64 \
+              models/ICGx2_ASAP7_75t_L; do
   echo "$root/rtl/$source.sv" >> "$list"
 done
 echo "$here/tb_tile.sv" >> "$list"
