@@ -68,9 +68,10 @@ endef
 
 FORCE:
 
-# Synthesis
+# Synthesis. Of designs/LEVEL.json it reads the sources and the resets, which
+# the stamp holds; the bench's files there do not redo it.
 $(BUILD)/%/synth.stamp: FORCE
-	$(call stamp,"$(TOOL_VERSIONS)" "$(TOP_$*)" "$(RESETS_$*)" "$(SYNTH_BLACKBOXES_$*)" "$(SYNTH_MACROS)" "$(PLATFORM_DIR)",$(SYNTH_RTL_$*) $(SDC_FILES_$*) designs/$*.json $(SYNTH_TOOL_FILES))
+	$(call stamp,"$(TOOL_VERSIONS)" "$(TOP_$*)" "$(RESETS_$*)" "$(SYNTH_RTL_$*)" "$(SYNTH_BLACKBOXES_$*)" "$(SYNTH_MACROS)" "$(PLATFORM_DIR)",$(SYNTH_RTL_$*) $(SDC_FILES_$*) $(SYNTH_TOOL_FILES))
 
 synth-tile: $(BUILD)/tile/synth.v
 synth-cluster: $(BUILD)/cluster/synth.v
@@ -212,27 +213,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
-# Hand-off: GDS, abstract, timing models, netlist, parasitics, constraints
-# and scan chains of both levels
-HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES_tile := $(TILE_GDS) $(TILE_VIEW_FILES) $(BUILD)/tile/scan_chains.txt
-HANDOFF_FILES_cluster := $(BUILD)/cluster/final.gds $(CLUSTER_VIEW_FILES) $(BUILD)/cluster/scan_chains.txt
-
-$(BUILD)/cluster/final.gds: $(BUILD)/cluster/final.odb
-	@[ -f $@ ] || { echo "make: the cluster's final stage wrote no $@" >&2; exit 1; }
-
-$(foreach level,$(LEVELS),$(BUILD)/$(level)/scan_chains.txt): $(BUILD)/%/scan_chains.txt: $(BUILD)/%/place.odb
-	@[ -f $@ ] || { echo "make: the placement of the $* wrote no $@" >&2; exit 1; }
-
-.PHONY: handoff
-handoff: $(HANDOFF_FILES_tile) $(HANDOFF_FILES_cluster)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster
-	$(foreach level,$(LEVELS),cp $(filter-out %/final.gds %/scan_chains.txt,$(HANDOFF_FILES_$(level))) $(HANDOFF)/$(level)/;)
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(TOP_$(level)).gds;)
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/scan_chains.txt $(HANDOFF)/$(level)/$(TOP_$(level))_scan_chains.txt;)
-	cd $(HANDOFF) && sha256sum */* > manifest.sha256
-	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && ls -l */*
+# Hand-off views, their checks and the hand-off reports
+include flow/handoff.mk
 
 # The README's pictures: the cluster's and the tile's final layouts, drawn by
 # flow/picture.tcl and shrunk to 700 and 420 pixels
@@ -258,13 +240,13 @@ signoff-cluster: final-cluster signoff-tile $(TILE_VIEW_FILES)
 	$(SIGNOFF_RUN) signoff/cluster.toml
 
 # The shift variants judge power and IR drop on the shift run with random
-# chain data
+# chain data; every other check is the same as the level's own run
 .PHONY: signoff-tile-shift signoff-cluster-shift
 signoff-tile-shift: signoff-tile
-	$(SIGNOFF_RUN) signoff/tile.toml -D variant=shift --out $(BUILD)/signoff/tile-shift
+	$(SIGNOFF_RUN) signoff/tile.toml -D variant=shift --only power,ir --out $(BUILD)/signoff/tile-shift
 
 signoff-cluster-shift: signoff-cluster
-	$(SIGNOFF_RUN) signoff/cluster.toml -D variant=shift --out $(BUILD)/signoff/cluster-shift
+	$(SIGNOFF_RUN) signoff/cluster.toml -D variant=shift --only power,ir --out $(BUILD)/signoff/cluster-shift
 
 # The project's own checks of what sign-off does not measure
 .PHONY: own-tile own-cluster
@@ -275,6 +257,8 @@ own-tile: final-tile
 	DESIGN=tile OUT_DIR=$(BUILD)/tile $(PYTHON) flow/check_floorplan.py $(BUILD)/tile/place.def
 
 own-cluster: final-cluster final-tile signoff-tile-shift signoff-cluster-shift
+	$(PYTHON) flow/bump_sources.py --plan $(BUILD)/cluster/cluster.plan --def $(BUILD)/cluster/floorplan.def \
+	  --out signoff/cluster-sources.toml --check
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/cluster/final.v
 	$(PYTHON) scripts/chains.py --level cluster --chains $(BUILD)/cluster/scan_chains.txt $(BUILD)/cluster/final.v $(BUILD)/tile/final.v
 	scripts/shift_sim --top bcg_cluster --work $(BUILD)/own/shift_cluster $(BUILD)/cluster/final.v $(BUILD)/tile/final.v
