@@ -150,7 +150,24 @@ proc unbuffer_clock_ports {ports} {
   }
 }
 
-# Takes every SRAM clock pin off its net; returns {pin ...}
+# The clock gate that drives an SRAM clock pin (the SRAM wrappers gate each
+# port's clock by its enable), or "" where the pin is on the clock itself
+proc sram_clock_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+# Takes the SRAMs' clocks off the tree: the clock input of the gate in front
+# of each SRAM clock pin, or the pin itself where none is. Returns
+# {hung_pin sram_pin ...}.
 proc detach_sram_clocks {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -159,8 +176,20 @@ proc detach_sram_clocks {} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
-        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set sram_pin [$inst getName]/[[$iterm getMTerm] getName]
+      set gate [sram_clock_gate $iterm]
+      if {$gate ne ""} {
+        set clock_input [$gate findITerm CLK]
+        if {[$clock_input getNet] eq "NULL"} {
+          error "$sram_pin: its clock gate [$gate getName] has no clock"
+        }
+        lappend pins [$gate getName]/CLK $sram_pin
+        $clock_input disconnect
+      } else {
+        lappend pins $sram_pin $sram_pin
         $iterm disconnect
       }
     }
@@ -187,6 +216,23 @@ proc sram_tile {sram} {
   error "$sram: no tile drives it"
 }
 
+# Whether an input pin is the clock of a gate in front of an SRAM clock pin
+proc sram_gate_input {iterm} {
+  if {[[$iterm getMTerm] getName] ne "CLK" || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    return 0
+  }
+  set output [[$iterm getInst] findITerm GCLK]
+  if {[$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$output getNet] getITerms] {
+    if {[[[$other getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Pins that a clock mux's output reaches through buffers and inverters, as
 # {pin kind ...} with kind register, tile or macro
 proc clock_sinks {mux} {
@@ -210,7 +256,7 @@ proc clock_sinks {mux} {
           }
         } elseif {$master eq "bcg_tile"} {
           lappend sinks [$inst getName]/[[$iterm getMTerm] getName] tile
-        } elseif {[[$inst getMaster] isBlock]} {
+        } elseif {[[$inst getMaster] isBlock] || [sram_gate_input $iterm]} {
           lappend sinks [$inst getName]/[[$iterm getMTerm] getName] macro
         } else {
           lappend sinks [$inst getName]/[[$iterm getMTerm] getName] register
@@ -302,10 +348,10 @@ proc balance_branches {muxes tile_latency} {
   error "the clock branches did not come within 10 ps of each other"
 }
 
-# The SRAM clocks of a tile in three stages. Each SRAM clock pin (25 fF)
-# gets a buffer of its own in the row nearest to it, since the notch has
-# none; these hang on a local driver amid them, and the local driver on a
-# trunk of repeaters from a net of the tile's branch. The trunk runs through
+# The SRAM clocks of a tile in three stages. The clock gate in front of each
+# SRAM clock pin (a bare pin: a buffer of its own in the row nearest to it,
+# since the notch has none) hangs on a local driver amid them, and the local
+# driver on a trunk of repeaters from a net of the tile's branch. The trunk runs through
 # the channels and borders round the tiles, a repeater every trunk_step um,
 # so that its delay is mostly cells and scales between corners as the tile's
 # own tree does: a single buffer driving the whole way, as first built, was
@@ -322,31 +368,41 @@ set ::trunk_first_cells {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L H
 proc hang_sram_clocks {pins muxes tile_latency low high} {
   set block [ord::get_db_block]
   set by_tile [dict create]
-  foreach pin $pins {
+  set hung_by_tile [dict create]
+  foreach {hung pin} $pins {
     lassign [split $pin /] sram port
-    dict lappend by_tile [sram_tile $sram] $pin
+    set tile [sram_tile $sram]
+    dict lappend by_tile $tile $pin
+    dict lappend hung_by_tile $tile $hung
   }
   set lines {}
   dict for {tile tile_pins} $by_tile {
     set tile_net [get_nets -of_objects [get_pins $tile/clk]]
     set tile_db_net [$block findNet [get_full_name $tile_net]]
 
-    # Pin buffers, then the local driver amid them, both on the tile's net
-    # until the trunk is built
-    set leaves {}
-    foreach pin $tile_pins {
-      connect_pin $tile_net [get_pins $pin]
-      lassign [split $pin /] sram port
-      set box [[[$block findInst $sram] findITerm $port] getBBox]
+    # A clock gate's input is a light load, and hangs on the local driver
+    # itself; a bare SRAM clock pin gets a buffer of its own first. All are
+    # on the tile's net until the trunk is built.
+    set loads {}
+    set places {}
+    foreach hung [dict get $hung_by_tile $tile] {
+      connect_pin $tile_net [get_pins $hung]
+      lassign [split $hung /] inst port
+      set box [[[$block findInst $inst] findITerm $port] getBBox]
+      if {$port eq "CLK"} {
+        lappend loads [get_pins $hung]
+        lappend places $inst
+        continue
+      }
       lassign [nearest_row_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
-      set leaf [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] \
+      set leaf [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $hung] \
         -buffer_name sram_clock_pin -net_name sram_clock_pin -location [list [to_microns $x] [to_microns $y]]]
-      lappend leaves [get_full_name $leaf]
+      lappend loads [get_pins [get_full_name $leaf]/A]
+      lappend places [get_full_name $leaf]
     }
-    lassign [centroid $leaves] leaves_x leaves_y
+    lassign [centroid $places] leaves_x leaves_y
     lassign [nearest_row_point $leaves_x $leaves_y] local_x local_y
-    set local [get_full_name [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L \
-      -load_pins [get_pins [lmap leaf $leaves {string cat $leaf /A}]] \
+    set local [get_full_name [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads \
       -buffer_name sram_clock_$tile -net_name sram_clock_$tile \
       -location [list [to_microns $local_x] [to_microns $local_y]]]]
 
@@ -636,8 +692,15 @@ proc nearest_row_point {x y} {
 # Lead of a tile's SRAM clocks over its SRAM port registers at one corner:
 # the smallest over the pins at SS, where it is bounded from above, and the
 # smallest at FF, where it is bounded from below, both from midpoints
-proc tile_sram_lead {tile pins corner tile_latency} {
-  set registers [expr {[pin_arrival func_$corner [get_pins $tile/clk]] + [dict get $tile_latency sram_port_registers $corner]}]
+proc tile_sram_lead {tile pins corner tile_latency {extremes 0}} {
+  set latency [dict get $tile_latency sram_port_registers $corner]
+  # With extremes, the tile's earliest register at FF and its latest at SS
+  # (the spread over all its registers), as the flat check counts the lead
+  if {$extremes} {
+    lassign [dict get $tile_latency registers_spread $corner] low high
+    set latency [expr {[dict get $tile_latency registers $corner] + ($corner eq "slow" ? $high : $low)}]
+  }
+  set registers [expr {[pin_arrival func_$corner [get_pins $tile/clk]] + $latency}]
   set leads {}
   foreach pin $pins {
     lappend leads [expr {$registers - [pin_arrival func_$corner [get_pins $pin]]}]
@@ -699,4 +762,112 @@ proc branch_skews {muxes tile_latency} {
     }
   }
   return $lines
+}
+
+# The first repeater of the SRAM clock trunk that reaches an SRAM clock pin:
+# back from the pin through its gate or buffer, the local driver and the
+# repeaters, the last sram_clock_* cell before the tap net
+proc trunk_head {pin} {
+  set block [ord::get_db_block]
+  lassign [split $pin /] inst port
+  set net [[[$block findInst $inst] findITerm $port] getNet]
+  set head ""
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$block findInst [lindex [split $driver /] 0]]
+    set master [[$cell getMaster] getName]
+    if {[string match sram_clock_* [$cell getName]]} {
+      set head [$cell getName]
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  if {$head eq ""} {
+    error "$pin: no SRAM clock driver before its tap"
+  }
+  return $head
+}
+
+# On extracted wires, a tile whose SRAM clocks lead its earliest register
+# by less than LOW + MARGIN at FF or its latest by more than HIGH - MARGIN at
+# SS gets
+# another cell at the head of its trunk, or the head moves up to a net one
+# or two buffers nearer the root: the choice that centres the leads in the
+# window best. The moved pin's wire is estimated from the extracted net
+# until the ECO routes it. Returns report lines and the names of changed cells.
+proc trim_sram_leads {tile_latency low high margin} {
+  set by_tile [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "bcg_tile"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        dict lappend by_tile [sram_tile [$inst getName]] [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  set lines {}
+  set changed {}
+  dict for {tile pins} $by_tile {
+    set slow [tile_sram_lead $tile $pins slow $tile_latency 1]
+    set fast [tile_sram_lead $tile $pins fast $tile_latency 1]
+    if {$fast >= $low + $margin && $slow <= $high - $margin} {
+      lappend lines [format "sram_trim %s kept: lead %.1f ps at SS, %.1f at FF" $tile $slow $fast]
+      continue
+    }
+    set head [trunk_head [lindex $pins 0]]
+    set head_input [[[ord::get_db_block] findInst $head] findITerm A]
+    set original_net [$head_input getNet]
+    set original [[[[ord::get_db_block] findInst $head] getMaster] getName]
+
+    # Taps: the present net and up to two nets nearer the root, through
+    # buffers only, each a buffer's delay earlier
+    set taps [list $original_net]
+    set net $original_net
+    for {set step 0} {$step < 2} {incr step} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [[ord::get_db_block] findInst [lindex [split $driver /] 0]]
+      if {![string match BUF* [[$cell getMaster] getName]]} {
+        break
+      }
+      set net [[$cell findITerm A] getNet]
+      lappend taps $net
+    }
+
+    set best ""
+    foreach tap $taps {
+      $head_input disconnect
+      $head_input connect $tap
+      foreach cell [lsort -unique [list $original {*}$::trunk_first_cells]] {
+        replace_cell [get_cells $head] $cell
+        set trial_slow [tile_sram_lead $tile $pins slow $tile_latency 1]
+        set trial_fast [tile_sram_lead $tile $pins fast $tile_latency 1]
+        set cost [expr {abs(($trial_slow - $high) + ($trial_fast - $low)) + 1000 * (($trial_slow > $high - $margin) + ($trial_fast < $low + $margin))}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $tap $cell $trial_slow $trial_fast]
+        }
+      }
+    }
+    lassign $best cost tap cell trial_slow trial_fast
+    $head_input disconnect
+    $head_input connect $tap
+    replace_cell [get_cells $head] $cell
+    if {$cell ne $original || $tap ne $original_net} {
+      lappend changed $head
+    }
+    lappend lines [format "sram_trim %s %s %s on %s to %s on %s: lead %.1f to %.1f ps at SS, %.1f to %.1f at FF" \
+      $tile $head $original [$original_net getName] $cell [$tap getName] $slow $trial_slow $fast $trial_fast]
+  }
+  return [list $lines $changed]
 }
