@@ -11,6 +11,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing.tcl
 source $flow_dir/route_steps.tcl
+source $flow_dir/clock_cluster.tcl
 
 set out_dir [require_env OUT_DIR]
 set tile_dir [require_env TILE_DIR]
@@ -76,6 +77,51 @@ proc net_pins {} {
 set cells_before [cell_states]
 set pins_before [net_pins]
 
+# SRAM clocks: the trunks were chosen on placement estimates, whose error
+# grows with a trunk's length (tile 1 led by 51.4 ps at FF and tile 3 by
+# 174.6 ps at SS on extracted wires, R18). A tile outside the window, less
+# 5 ps, gets another cell at the head of its trunk.
+set tile_latency [read_tile_latency $tile_dir/clock_latency.txt]
+lassign [trim_sram_leads $tile_latency 60 170 5] trim_lines trimmed
+puts [join $trim_lines \n]
+
+# Hold cells that the extracted wires do not need. The route stage repairs
+# hold on global-route estimates, some 50 ps pessimistic at FF, and its delay
+# cells then cost setup: four on a ring crossing took 112 ps where the
+# extracted hold slack through them was 126 ps, and the crossing missed its
+# bound by 12 ps (R20). A cell goes when every path through it keeps
+# HOLD_MARGIN after losing its delay, in every mode at both corners; each is
+# judged again just before, on the timing as it then stands.
+set hold_margin 10.0
+set hold_delay {HB1xp67 20 HB2xp67 28 HB3xp67 35 HB4xp67 40 BUFx2 20}
+proc hold_slack_through {pin} {
+  set worst 1e9
+  foreach scene {func_fast shift_fast capture_fast func_slow shift_slow capture_slow} {
+    tee -variable text -quiet [list report_slack -scene $scene $pin]
+    foreach {all value} [regexp -all -inline {[rf] (-?[0-9.]+|INF|-INF):} $text] {
+      if {[string is double -strict $value]} {
+        set factor [expr {[string match *_slow $scene] ? 0.5 : 1.0}]
+        set worst [expr {min($worst, $value * $factor)}]
+      }
+    }
+  }
+  return $worst
+}
+proc removable_hold_cell {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(HB\dxp67|BUFx2)_} $master -> kind]} {
+    return 0
+  }
+  set delay [dict get $::hold_delay $kind]
+  return [expr {[hold_slack_through [get_pins [$inst getName]/Y]] - $delay >= $::hold_margin}]
+}
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend hold_cells $inst
+  }
+}
+
 # Repair. The route stage fixed hold on global-route estimates, which put
 # up to four delay cells on the stream inputs; on extracted wires these
 # paths then missed setup by up to 24.5 ps with 69 ps of hold in hand. Setup
@@ -84,6 +130,13 @@ set pins_before [net_pins]
 # added 1,392 buffers.
 remove_fillers
 global_route -start_incremental
+set hold_removed 0
+foreach inst $hold_cells {
+  if {[removable_hold_cell $inst] && ![catch {remove_buffers [list [$inst getName]]}]} {
+    incr hold_removed
+  }
+}
+puts "eco: $hold_removed of [llength $hold_cells] hold cells taken out on extracted wires"
 repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0 -hold_missed_only
 detailed_placement
@@ -131,8 +184,8 @@ write_spef $out_dir/eco.spef
 read_spef $out_dir/eco.spef
 read_modes_again
 set after [scene_slacks]
-set lines [list "eco_cells [llength $touched_cells]" "eco_nets $rerouted" "router_markers $markers" \
-  "antenna_violations $antennas"]
+set lines [list "hold_cells_before [llength $hold_cells]" "hold_cells_removed $hold_removed" "eco_cells [llength $touched_cells]" "eco_nets $rerouted" "router_markers $markers" \
+  "antenna_violations $antennas" {*}$trim_lines {*}[sram_clock_leads $tile_latency]]
 foreach line $before {
   lappend lines "before_$line"
 }
