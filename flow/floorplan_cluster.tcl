@@ -48,6 +48,27 @@ foreach {module name} {scalar_unit scalar stream_unit stream ring_node ring} {
     dict lappend region_cells $name {*}[dict get $grown $path]
   }
 }
+
+# The ring reset's synchroniser stands beside its port on the west edge.
+# From the ring node's region in the south middle, the reset crossed about
+# 270 um of the die to reach it and missed its bound of one core period
+# after the port by 77 ps (R20); its output is a core-clocked signal with a
+# whole period to the crossings that it resets.
+set ring_cells {}
+set reset_cells {}
+foreach inst [dict get $region_cells ring] {
+  if {[string match u_ring_node.u_ring_reset_sync.* [$inst getName]]} {
+    lappend reset_cells $inst
+  } else {
+    lappend ring_cells $inst
+  }
+}
+if {[llength $reset_cells] != 2} {
+  error "the ring reset synchroniser has [llength $reset_cells] flip-flops in the ring node, not 2"
+}
+dict set region_cells ring $ring_cells
+dict set region_cells ring_reset $reset_cells
+
 set units_file $out_dir/units.plan
 set channel [open $units_file w]
 dict for {name cells} $region_cells {
@@ -165,6 +186,14 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 set boxes [dict create]
 foreach row [dict get $plan region] {
   dict lappend boxes [lindex $row 0] [lrange $row 1 4]
+}
+foreach row [dict get $plan pins] {
+  if {[lindex $row 0] eq "left" && "ring_rst_n" in [lrange $row 3 end]} {
+    dict set boxes ring_reset [list [list 0 [lindex $row 1] 12.0 [lindex $row 2]]]
+  }
+}
+if {![dict exists $boxes ring_reset]} {
+  error "the plan places ring_rst_n on no left-edge span"
 }
 dict for {name box_list} $boxes {
   create_fence $name INCLUSIVE $box_list [dict get $region_cells $name]
