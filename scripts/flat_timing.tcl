@@ -119,20 +119,77 @@ foreach {reference tile_name} [regexp -all -inline {\[get_pins (u_tile\d+)/clk\]
   }
   set text [string map [list $reference "\[get_pins \{$leaf\}\]"] $text]
 }
+
+# Port budgets. The cluster's ports are registered at the top, and the
+# chip's integration times them against the cluster's timing model, whose
+# arcs count from the top's own port registers; sign-off, which sees the
+# tiles as blocks, counts the budgets from the mean clock arrival over the
+# top's registers. In the flat view the tiles' registers would join that
+# mean and move the reference by some 20 ps (C02), so the constraints'
+# at_mean_arrival is read here as the mean over the top's registers alone.
+set ::tile_prefixes [lmap instance $tile_cells { string cat [get_full_name $instance] / }]
+proc top_mean_arrival {clock} {
+  foreach other [all_clocks] {
+    set_propagated_clock $other
+  }
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach prefix $::tile_prefixes {
+      if {[string first $prefix $name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_arrival $pin
+    set text [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      continue
+    }
+    lappend arrivals [list [expr {($early + $late) / 2.0}] $name]
+  }
+  if {[llength $arrivals] == 0} {
+    finish FAIL "no register of the top is clocked by $clock, so its port budgets have no reference"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 0 }]] / [llength $arrivals]}]
+  set ranked [lsort -real -index 0 [lmap entry $arrivals { list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1] }]]
+  set reference [lindex $ranked 0 1]
+  puts [format "FLAT reference %s %s mean %.1f over %d top registers" $clock $reference $mean [llength $arrivals]]
+  return [list -clock $clock -reference_pin [get_pins $reference]]
+}
+set calls [regexp -all {\[at_mean_arrival } $text]
+set text [string map {{[at_mean_arrival } {[top_mean_arrival }} $text]
+puts "FLAT $mode $corner budget_references $calls"
 set flat_sdc [file join [setting FLAT_LOG_DIR build/flat_timing] flat_$mode.sdc]
 set channel [open $flat_sdc w]
 puts -nonewline $channel $text
 close $channel
+# Parasitics: the top's, then the tile's for each instance. They are read
+# before the constraints, which choose the budgets' reference register on
+# the wires as they are, and again after them, since loads that the
+# constraints set are timed right only from a later read.
+proc read_parasitics {} {
+  guarded read_spef $::cluster_spef
+  foreach instance $::tile_cells {
+    guarded read_spef -path [get_full_name $instance] $::tile_spef
+  }
+}
+read_parasitics
+
 # The budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
 guarded read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
-
-# Parasitics: the top's, then the tile's for each instance
-guarded read_spef $cluster_spef
-foreach instance $tile_cells {
-  guarded read_spef -path [get_full_name $instance] $tile_spef
-}
+read_parasitics
 
 # Every driver must have its parasitics, or the paths through it are timed short
 sta::redirect_string_begin
