@@ -305,8 +305,8 @@ CHECK_STEPS := \
   "unit-fp|tests/unit/fp/run.sh" \
   "unit-tile|tests/unit/tile/run.sh" \
   "reset-xcheck|scripts/reset_xcheck" \
-  "bench-tile|$(SIGNOFF_RUN) signoff/tile.toml --only lock,design,bench" \
-  "bench-cluster|$(SIGNOFF_RUN) signoff/cluster.toml --only lock,design,bench,mutants" \
+  "bench-tile|$(SIGNOFF_RUN) signoff/tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/check-tile" \
+  "bench-cluster|$(SIGNOFF_RUN) signoff/cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check-cluster" \
   "synth-tile|$(MAKE) synth-tile" \
   "place-tile|$(MAKE) place-tile" \
   "equiv-tile-place|$(MAKE) equiv-tile-place" \
