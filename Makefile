@@ -215,6 +215,7 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # Hand-off views, their checks and the hand-off reports
 include flow/handoff.mk
+include flow/reports.mk
 
 # The README's pictures: the cluster's and the tile's final layouts, drawn by
 # flow/picture.tcl and shrunk to 700 and 420 pixels

@@ -1,0 +1,29 @@
+# Hand-off reports: static IR drop, hold, scan phase hops and timing
+# exceptions, from the final layouts and the sign-off runs as they stand.
+# Neither target starts a layout stage or sign-off; a missing or stale input
+# fails the report instead.
+REPORTS := $(BUILD)/reports
+REPORT_THREADS := $(if $(filter 1 2 3 4,$(THREADS)),$(THREADS),4)
+
+.PHONY: reports reports-ir reports-hold
+reports: reports-ir reports-hold
+
+reports-ir:
+	$(PYTHON) scripts/ir_report.py --tile-dir $(BUILD)/tile --cluster-dir $(BUILD)/cluster \
+	  --run func=$(BUILD)/signoff/tile,$(BUILD)/signoff/cluster \
+	  --run shift=$(BUILD)/signoff/tile-shift,$(BUILD)/signoff/cluster-shift \
+	  --out $(REPORTS)
+
+# One timing session for each level, mode and corner, on sign-off's netlists
+# and parasitics, then the reports
+HOLD_ENVIRONMENT = HOLD_OUT=$(REPORTS)/hold THREADS=$(REPORT_THREADS) \
+  HOLD_TILE_NETLIST=$(BUILD)/signoff/tile/layout/final.v HOLD_CLUSTER_NETLIST=$(BUILD)/signoff/cluster/layout/final.v \
+  HOLD_TILE_SPEF=$(BUILD)/signoff/tile/parasitics/{CORNER}.spef \
+  HOLD_CLUSTER_SPEF=$(BUILD)/signoff/cluster/parasitics/{CORNER}.spef \
+  HOLD_TILE_VIEW=$(TILE_VIEWS)/bcg_tile_{CORNER}.lib
+
+reports-hold:
+	$(HOLD_ENVIRONMENT) tools/hold_report.sh
+	$(PYTHON) scripts/hold_report.py --sessions $(REPORTS)/hold --tile-dir $(BUILD)/tile \
+	  --cluster-dir $(BUILD)/cluster --tile-views $(TILE_VIEWS) \
+	  --tile-run $(BUILD)/signoff/tile --cluster-run $(BUILD)/signoff/cluster --out $(REPORTS)
