@@ -105,3 +105,17 @@ EQCHECK_CLOCKS_cluster = "clk", "ring_clk", "scan_clk0", "scan_clk1", "scan_clk2
 
 # Several clocks: glitches and crossings are left to the crossing check
 EQCHECK_MORE_cluster = control_rule: off
+
+# Own drop estimate of the routed cluster while the grid is chosen (not
+# sign-off): flow/ir_probe.tcl with the powers of the cluster's last sign-off
+# run, what it adds for the tiles and SRAMs, and the bumps as feed points
+IR_PROBE_EXTRA_MW ?= bcg_tile 6.5 fakeram7_64x256 3.0 fakeregfile_64x64 1.2
+.PHONY: ir-probe-cluster
+ir-probe-cluster: $(BUILD)/cluster/final.odb
+	for net in VDD VSS; do \
+	  ODB=$(BUILD)/cluster/final.odb NET=$$net POWER_TSV=$(BUILD)/signoff/cluster/power/instances.tsv \
+	  SOURCES=bumps PLAN=$(BUILD)/cluster/cluster.plan OUT=$(BUILD)/cluster/ir_probe \
+	  EXTRA_MW="$(IR_PROBE_EXTRA_MW)" $(PNR_RUN) flow/ir_probe.tcl > $(BUILD)/cluster/ir_probe_$$net.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/cluster/ir_probe_$$net.log; exit 1; }; \
+	  grep -E 'Worstcase IR drop|Percentage drop' $(BUILD)/cluster/ir_probe_$$net.log; \
+	done
