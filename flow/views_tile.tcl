@@ -105,6 +105,12 @@ foreach {mode name} {shift SDC_SHIFT capture SDC_CAPTURE} {
 # to merge, as by default, the pins' own wires and via pads at the outer edges
 # joined into obstructions across neighbouring pins, and the cluster's router
 # left 40 markers at such pins (R16).
+# Each pin also takes in the tile's own wire and via pads of its net that
+# touch it in the edge band, read from the routed layout: drawn as
+# obstruction, they stood in the end-of-line keep-out of every top wire that
+# ends on the pin, 4,338 markers in sign-off's routing check (S09).
 write_abstract_lef -bloat_factor 0 -edge_detail 1.2 $view_dir/bcg_tile_abstract.lef
+write_def $view_dir/bcg_tile_routed.def
 exec python3 $flow_dir/abstract_l.py --abstract $view_dir/bcg_tile_abstract.lef --plan $out_dir/tile.plan \
-  --straps $out_dir/straps.plan --out $::env(VIEW_LEF)
+  --straps $out_dir/straps.plan --def $view_dir/bcg_tile_routed.def \
+  --tech-lef $platform_dir/lef/asap7_tech_1x_201209.lef --out $::env(VIEW_LEF)
