@@ -69,6 +69,40 @@ if {[llength $reset_cells] != 2} {
 dict set region_cells ring $ring_cells
 dict set region_cells ring_reset $reset_cells
 
+# The first stage takes the port itself. Synthesis fed it through the pair of
+# inverters that drives the ring node's resets, which stands with the ring
+# node, so the path ran there and back.
+set first ""
+foreach inst $reset_cells {
+  if {[string match *.first* [$inst getName]]} {
+    set first $inst
+  }
+}
+set port_net [$block findNet ring_rst_n]
+set data_pin [$first findITerm D]
+set net [$data_pin getNet]
+set inversions 0
+while {$net ne $port_net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(INV|BUF)} [[$driver getMaster] getName] -> kind]} {
+    error "the ring reset synchroniser's first stage is not fed from ring_rst_n through buffers and inverters"
+  }
+  if {$kind eq "INV"} {
+    incr inversions
+  }
+  set net [[$driver findITerm A] getNet]
+}
+if {$inversions % 2 != 0} {
+  error "the ring reset synchroniser's first stage takes ring_rst_n inverted"
+}
+$data_pin disconnect
+$data_pin connect $port_net
+
 set units_file $out_dir/units.plan
 set channel [open $units_file w]
 dict for {name cells} $region_cells {
