@@ -232,43 +232,65 @@ doc-picture:
 	convert $(BUILD)/doc/tile_layout.png -resize 420x -strip -colors 64 doc/tile_layout.png
 
 # Sign-off: every level from its final layout, the tile first, since the
-# cluster's check of its levels reads the tile's own run
+# cluster's check of its levels reads the tile's own run. Under make signoff
+# (SIGNOFF_KEEP_GOING set) a failed verdict or check is written to
+# $(BUILD)/signoff/status and the run goes on; the summary at the end fails.
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+# run_step(name, command)
+define run_step
+	@mkdir -p $(SIGNOFF_STATUS)
+	@echo "=== $(1): $(2)"
+	@status=0; $(2) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1); \
+	  if [ $$status -ne 0 ]; then echo "=== $(1) FAILED (exit $$status)"; [ -n "$(SIGNOFF_KEEP_GOING)" ] || exit $$status; fi
+endef
+
 .PHONY: signoff-tile signoff-cluster
 signoff-tile: final-tile
-	$(SIGNOFF_RUN) signoff/tile.toml
+	$(call run_step,signoff-tile,$(SIGNOFF_RUN) signoff/tile.toml)
 
 signoff-cluster: final-cluster signoff-tile $(TILE_VIEW_FILES)
-	$(SIGNOFF_RUN) signoff/cluster.toml
+	$(call run_step,signoff-cluster,$(SIGNOFF_RUN) signoff/cluster.toml)
 
 # The shift variants judge power and IR drop on the shift run with random
 # chain data; every other check is the same as the level's own run
 .PHONY: signoff-tile-shift signoff-cluster-shift
 signoff-tile-shift: signoff-tile
-	$(SIGNOFF_RUN) signoff/tile.toml -D variant=shift --only power,ir --out $(BUILD)/signoff/tile-shift
+	$(call run_step,signoff-tile-shift,$(SIGNOFF_RUN) signoff/tile.toml -D variant=shift --only power$(comma)ir --out $(BUILD)/signoff/tile-shift)
 
 signoff-cluster-shift: signoff-cluster
-	$(SIGNOFF_RUN) signoff/cluster.toml -D variant=shift --only power,ir --out $(BUILD)/signoff/cluster-shift
+	$(call run_step,signoff-cluster-shift,$(SIGNOFF_RUN) signoff/cluster.toml -D variant=shift --only power$(comma)ir --out $(BUILD)/signoff/cluster-shift)
 
-# The project's own checks of what sign-off does not measure
+# The project's own checks of what sign-off does not measure, each run
+# whatever the one before gave
+comma := ,
 .PHONY: own-tile own-cluster
 own-tile: final-tile
-	$(PYTHON) scripts/slvt_share.py $(BUILD)/tile/final.v
-	$(PYTHON) scripts/chains.py --level tile --chains $(BUILD)/tile/scan_chains.txt $(BUILD)/tile/final.v
-	scripts/shift_sim --top bcg_tile --clock clk@0 --hold test_mode=1 --work $(BUILD)/own/shift_tile $(BUILD)/tile/final.v
-	DESIGN=tile OUT_DIR=$(BUILD)/tile $(PYTHON) flow/check_floorplan.py $(BUILD)/tile/place.def
+	$(call run_step,own-tile-slvt,$(PYTHON) scripts/slvt_share.py $(BUILD)/tile/final.v)
+	$(call run_step,own-tile-chains,$(PYTHON) scripts/chains.py --level tile --chains $(BUILD)/tile/scan_chains.txt $(BUILD)/tile/final.v)
+	$(call run_step,own-tile-shift,scripts/shift_sim --top bcg_tile --clock clk@0 --hold test_mode=1 --work $(BUILD)/own/shift_tile $(BUILD)/tile/final.v)
+	$(call run_step,own-tile-floorplan,DESIGN=tile OUT_DIR=$(BUILD)/tile $(PYTHON) flow/check_floorplan.py $(BUILD)/tile/place.def)
 
 own-cluster: final-cluster final-tile signoff-tile-shift signoff-cluster-shift
-	$(PYTHON) flow/bump_sources.py --plan $(BUILD)/cluster/cluster.plan --def $(BUILD)/cluster/floorplan.def \
-	  --out signoff/cluster-sources.toml --check
-	$(PYTHON) scripts/slvt_share.py $(BUILD)/cluster/final.v
-	$(PYTHON) scripts/chains.py --level cluster --chains $(BUILD)/cluster/scan_chains.txt $(BUILD)/cluster/final.v $(BUILD)/tile/final.v
-	scripts/shift_sim --top bcg_cluster --work $(BUILD)/own/shift_cluster $(BUILD)/cluster/final.v $(BUILD)/tile/final.v
-	scripts/reset_xcheck --netlist $(BUILD)/cluster/final.v --netlist $(BUILD)/tile/final.v
-	tools/flat_timing.sh
-	$(PYTHON) scripts/ir_sum.py
-	$(MAKE) check-floorplan-cluster
+	$(call run_step,own-cluster-sources,$(PYTHON) flow/bump_sources.py --plan $(BUILD)/cluster/cluster.plan --def $(BUILD)/cluster/floorplan.def --out signoff/cluster-sources.toml --check)
+	$(call run_step,own-cluster-slvt,$(PYTHON) scripts/slvt_share.py $(BUILD)/cluster/final.v)
+	$(call run_step,own-cluster-chains,$(PYTHON) scripts/chains.py --level cluster --chains $(BUILD)/cluster/scan_chains.txt $(BUILD)/cluster/final.v $(BUILD)/tile/final.v)
+	$(call run_step,own-cluster-shift,scripts/shift_sim --top bcg_cluster --work $(BUILD)/own/shift_cluster $(BUILD)/cluster/final.v $(BUILD)/tile/final.v)
+	$(call run_step,own-cluster-reset,scripts/reset_xcheck --netlist $(BUILD)/cluster/final.v --netlist $(BUILD)/tile/final.v)
+	$(call run_step,own-cluster-flat-timing,tools/flat_timing.sh)
+	$(call run_step,own-cluster-ir-sum,$(PYTHON) scripts/ir_sum.py)
+	$(call run_step,own-cluster-floorplan,$(MAKE) --no-print-directory check-floorplan-cluster)
 
-signoff: signoff-tile signoff-cluster signoff-tile-shift signoff-cluster-shift own-tile own-cluster
+SIGNOFF_PARTS := signoff-tile signoff-cluster signoff-tile-shift signoff-cluster-shift own-tile own-cluster
+.PHONY: signoff-parts
+signoff-parts: $(SIGNOFF_PARTS)
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory SIGNOFF_KEEP_GOING=1 signoff-parts
+	@failed=""; for file in $(SIGNOFF_STATUS)/*; do [ "$$(cat $$file)" = 0 ] || failed="$$failed $$(basename $$file)"; done; \
+	  count=$$(ls $(SIGNOFF_STATUS) | wc -l); \
+	  if [ -n "$$failed" ]; then echo "make signoff: $$count steps, failed:$$failed"; exit 1; fi; \
+	  echo "make signoff: all $$count steps passed"
 
 # Constraints and taps before routing, on every level. A level that is not
 # placed is judged on its synthesized netlist.
