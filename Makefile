@@ -11,7 +11,9 @@ THREADS ?= 8
 BUILD ?= build
 PYTHON ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
+# A run that moves the main figures records them with SIGNOFF_RECORD=--record
+SIGNOFF_RECORD ?=
+SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS) $(SIGNOFF_RECORD)
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set: it names the installed OpenROAD flow, whose ASAP7 platform the build reads)
