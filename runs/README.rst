@@ -313,6 +313,34 @@ Every run that decided something has a record here. Figures are the flow's own r
      -
      - ir_sum 9.08%
 
+   * - S12
+     - tile
+     - whole sign-off with the gated SRAMs in the bench: PASS
+     - +67.6 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - IR 0.21%
+   * - R19
+     - cluster
+     - drop split by layer (own estimate), grid and SRAM clock gates
+     -
+     -
+     -
+     -
+     -
+     - probe 57.6 mV to 6.4 mV
+   * - R20
+     - cluster
+     - gated SRAMs, new grid, ECO trims and hold removal (three runs)
+     - -106.3 (one end)
+     - 
+     - +5.9
+     - 0
+     - 0
+     - 9,399 hold cells out
+
 Records
 -------
 
