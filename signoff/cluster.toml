@@ -103,13 +103,6 @@ from = ["scan_in"]
 modes = ["func"]
 reason = "the scan inputs are false paths in functional mode: they reach only SI pins, which scan_en low keeps from capturing (the bench asserts scan_en low at every clk edge outside test mode)"
 
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.u_status.copy_heads[11]"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "top chain 19 ends on a ring-domain copy register; outside test mode its scan output carries nothing that the chip samples"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
