@@ -7,19 +7,20 @@ cluster,bench_power_from_ns,6018
 cluster,bench_power_to_ns,12007
 cluster,bench_shift_from_ns,607
 cluster,bench_shift_to_ns,2107
-cluster,cell_area_um2,5396.19
+cluster,cell_area_um2,4906.24
 cluster,core_area_um2,103658
 cluster,die_area_um2,103658
-cluster,excepted_endpoints,4815
+cluster,excepted_endpoints,4803
 cluster,exceptions,18
-cluster,hold_slack_ns,0.006879
+cluster,hold_slack_ns,0.005597
 cluster,max_delays_ns,7.222
 cluster,period_ns,1.111
-cluster,power_mw,254.964
-cluster,setup_slack_ns,0.039866
-cluster,synth_cells,17683
-cluster,timed_endpoints,64082
-cluster,wire_length_um,573410
+cluster,power_mw,129.378
+cluster,setup_slack_ns,0.039768
+cluster,synth_cells,17927
+cluster,timed_endpoints,56690
+cluster,wire_length_um,583396
+cluster-shift,power_mw,146.981
 tile,bench_allreduce_cycles,22
 tile,bench_hop_cycles,5
 tile,bench_issue_cycles,768
@@ -40,3 +41,4 @@ tile,setup_slack_ns,0.067579
 tile,synth_cells,20319
 tile,timed_endpoints,36630
 tile,wire_length_um,225810
+tile-shift,power_mw,7.69745
