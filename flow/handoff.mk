@@ -16,8 +16,9 @@ $(foreach level,$(LEVELS),$(BUILD)/$(level)/scan_chains.txt): $(BUILD)/%/scan_ch
 # knows the final databases and views only as files, so it never starts a
 # layout stage, and a missing one stops it with make's own "No rule" error.
 # The manifest goes first, so that one stands only after a hand-off that passed.
+# The views are made first, from the final layouts, by the Makefile's own rules.
 .PHONY: handoff
-handoff:
+handoff: $(TILE_VIEW_FILES) $(CLUSTER_VIEW_FILES)
 	rm -f $(HANDOFF)/manifest.sha256
 	$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_ALONE=yes \
 	  BUILD=$(BUILD) PYTHON=$(PYTHON) PNR_RUN='$(PNR_RUN)' THREADS=$(THREADS) \
