@@ -341,6 +341,25 @@ Every run that decided something has a record here. Figures are the flow's own r
      - 0
      - 9,399 hold cells out
 
+   * - REL1
+     - both
+     - release 1.0, one make signoff from a clean checkout (tile PASS; cluster FAIL: drc; open: macros)
+     - +39.8 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 10 V4 (deck)
+     - IR 1.01%, 129 mW
+   * - R21
+     - cluster
+     - via-free band of 1.3 um at the tiles' edges (not kept)
+     -
+     -
+     -
+     -
+     - 148 (router)
+     -
+
 Records
 -------
 
@@ -348,3 +367,5 @@ Records
    :glob:
 
    R*
+   S*
+   C*
