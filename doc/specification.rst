@@ -80,7 +80,10 @@ Levels and units
      - the register-ring stop on ``ring_clk`` and its crossings into the core domain
    * - SRAM wrappers
      - ``coef_sram``, ``vec_sram``
-     - one 64x256 and three 64x64 per tile
+     - one 64x256 and three 64x64 per tile, each port's clock behind a ``clock_gate``
+   * - clock gate
+     - ``clock_gate``
+     - the kit's integrated clock gate, test enable low
    * - clock muxes
      - ``clock_mux``
      - one per shift phase group and one for the ring domain
@@ -262,7 +265,7 @@ Clocks, resets and modes
 
 Phase group 0 holds the top, the ring domain in test mode, and tiles 0 and 1; group 1 tiles 2 and 3; group 2 tiles 4 and 5; group 3 tiles 6 and 7. A group's clock is ``clk``, or its scan clock when ``test_mode`` is high, through one ``clock_mux``; the ring domain's clock is ``ring_clk``, or ``scan_clk0`` in test mode. The five muxes stand together at the clock entry and everything after them is built and balanced as one tree in every mode, so capture-mode paths between groups see only the 10 ps that the chip allows between the scan clocks.
 
-The SRAMs stand in the tiles' notches but are clocked by the cluster. Each tile's SRAM clock pins are fed by a trunk of repeaters from a net of the tile's branch, through the channels and borders round the tiles, so that they lead the tile's SRAM port registers within the window of the timing budgets below. The tile's tree starts with about 170 ps of delay cells at SS, so that its clock pin is reached that much earlier and a trunk to the notch of a second-row tile, which opens away from the clock spine, still leads.
+The SRAMs stand in the tiles' notches but are clocked by the cluster. Each SRAM port's clock passes a clock gate that its own enable opens, so the macro sees a clock edge only in the cycles that read or write it: the macros' models charge their clock pins' energy on every edge, and the workload enables a port in 6 to 10% of the cycles. The gates of a tile's SRAMs are fed by a trunk of repeaters from a net of the tile's branch, through the channels and borders round the tiles, so that the SRAM clock pins lead the tile's registers within the window of the timing budgets below. The trunks are chosen on placement estimates when the tree is built; on the routed layout the ECO stage measures each tile's lead on extracted wires and, where it lies within 5 ps of the window's edges, changes the trunk's first repeater or moves it one or two buffers up the branch. The tile's tree starts with about 170 ps of delay cells at SS, so that its clock pin is reached that much earlier and a trunk to the notch of a second-row tile, which opens away from the clock spine, still leads.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +291,7 @@ Resets are synchronous and active low, because no ASAP7 scan flip-flop has an as
 
 ``ring_rst_n`` resets the ring node. The core halves of the ring crossings are reset by a synchronised copy of ``ring_rst_n``, not by ``rst_n``, so a ring write that meets a core reset is acknowledged as done or refused and takes effect exactly as acknowledged. A core reset leaves the ring running, with reads answered from the ring domain's copies; a ring reset leaves the solver running.
 
-Scan replaces every flip-flop. The tile has 16 chains, the top 8, and each level's chains are balanced within 10%. At the cluster's ports chains 0 to 15 are strings through the tiles, entering tile 7 and leaving tile 0, so a string only passes from a later phase to an earlier one: such a hop is launched 0.5 to 1.5 ns after the capturing edge and caught a period later, and needs no lockup latch. Clock gates are ICG cells whose test enable is ``scan_en``, and SRAM enables are held low while ``scan_en`` is high.
+Scan replaces every flip-flop. The tile has 16 chains, the top 8, and each level's chains are balanced within 10%. At the cluster's ports chains 0 to 15 are strings through the tiles, entering tile 7 and leaving tile 0, so a string only passes from a later phase to an earlier one: such a hop is launched 0.5 to 1.5 ns after the capturing edge and caught a period later, and needs no lockup latch. Clock gates are ICG cells whose test enable is ``scan_en``, except the SRAM clock gates, whose test enable is low; SRAM enables are held low while ``scan_en`` is high, so the SRAMs see no clock edge during shift.
 
 In shift mode the functional paths from the top (phase 0) into the tiles of phases 1 to 3 carry nothing that is captured, but the kit's scan flip-flop keeps its D hold check with ``scan_en`` high. Launched 0.5 to 1.5 ns early, they would need more hold delay than the 1.111 ns functional period can absorb, so the shift constraints declare them false by clock pair and through the tiles' functional inputs, and the testbench asserts that ``scan_en`` stays high through every shift. Every scan-in path stays timed.
 
@@ -303,7 +306,7 @@ Timing budgets
    * - core paths
      - 1.111 ns at SS 0.63 V 100 C with 30 ps setup and 8 ps hold uncertainty and 5% OCV (10% on the SRAMs' typical-only views); hold also at FF
    * - halo and chain ports
-     - 0.444 ns outside, in and out, against the mean clock arrival at the port registers
+     - 0.444 ns outside, in and out, against the mean clock arrival at the top's registers (the tiles' registers do not count, in the flat view either)
    * - stream ports
      - 0.611 ns
    * - ring ports
@@ -316,6 +319,8 @@ Timing budgets
      - the SRAM clock pins lead the tile's registers by at least 60 ps at FF and at most 170 ps at SS, so the SRAMs' 50 ps hold is met by the clock
    * - ring to core
      - request and acknowledge through two-flop synchronisers, held data as a qualified crossing
+   * - ``ring_rst_n`` to its synchroniser
+     - one core period after the ring's 5 ns outside, counted from the ring clock's mean arrival
 
 The fused multiply-add has four stages and a latency of four cycles, which the four-cycle slot needs. Its first stage shares the cycle with the tile's operand multiplexers, whose selects are decoded a cycle ahead.
 
@@ -324,16 +329,40 @@ Floorplan
 
 The tile is an L. Its notch, at the north-east corner and about a third of the bounding box, holds the element's four SRAMs, which are instances of the top: there are no rows, no supply grid and no tile wires there, and the tile's abstract obstructs only the L. One FMA lane lies in each arm, the sequencer and the reduction adder sit at the inner corner, each halo FIFO at its edge, and the SRAM port registers line the L's inner edges, so read data travels a few tens of microns. The 64x256 stands in R0 4 um from the west arm and the register files in two columns (two stacked and one), the first mirrored so that both columns' pins face a shared 4 um gap; the notch is then at least 4 + 33.25 + 4 + 8.36 + 4 + 8.36 = 62 um wide and 2 x 28.0 = 56 um tall. Utilization is 58%, measured over the L alone.
 
-The cluster is a rectangle of four tiles across and two rows, with vertical channels and a central channel of at most 12 um (10.368 and 10.8 um as built), a 6 um border on the west, north and east, and a 17.28 um border on the south. Tiles stand in R0 in serpentine order: row 0 holds tiles 0 to 3 from west to east, row 1 tiles 7 to 4. East-west link stages sit in the vertical channels and north-south link stages in the central channel. The stream unit, the ring node and the scalar unit stand in the south border under the middle channel: the first row's tiles have their shared, load and unload pins on their south edge, so their buses and the 256 stream wires run there, which a 6 um border could not carry. Halo links leave on their own edges, the row chains enter west and leave east, the column chains enter north and leave south, and clocks, reset and scan enter on the west at the central channel, where the clock spine starts.
+The cluster is a rectangle of four tiles across and two rows, with vertical channels and a central channel of at most 12 um (10.368 and 10.8 um as built), a 6 um border on the west, north and east, and a 17.28 um border on the south. Tiles stand in R0 in serpentine order: row 0 holds tiles 0 to 3 from west to east, row 1 tiles 7 to 4. East-west link stages sit in the vertical channels and north-south link stages in the central channel. The stream unit, the ring node and the scalar unit stand in the south border under the middle channel: the first row's tiles have their shared, load and unload pins on their south edge, so their buses and the 256 stream wires run there, which a 6 um border could not carry. Halo links leave on their own edges, the row chains enter west and leave east, the column chains enter north and leave south, and clocks, reset and scan enter on the west at the central channel, where the clock spine starts. The two flip-flops that synchronise ``ring_rst_n`` into the core domain stand beside that port and take it directly; their output has a whole core period to reach the ring node's crossings in the south border.
 
 The tile's and the cluster's final sizes come from the first synthesis; runs/ records them.
 
 Power grid and IR drop
 ----------------------
 
-Bumps lie on a 50 um grid over the whole cluster, alternating VDD and VSS like a chequerboard. The top's mesh runs on M9 under the bump columns and on M8 in pairs every 5.4 um, with M7 straps that drop onto the tiles' M6 supply pins and, through M5 and M4, onto the SRAMs' supply pins. The tile uses M1 and M2 rails with M5 and M6 straps, denser over the FMA lanes, and exposes its M6 straps as pins over the L.
+Bumps lie on a 50 um grid over the whole cluster, alternating VDD and VSS like a chequerboard: 18 of each on the 452.7 x 229.0 um die. M8 and M9 carry no signal, so both are meshes of supply pairs over the whole die. The tile uses M1 and M2 rails with M5 and M6 straps, denser over the FMA lanes, and exposes its M6 straps as pins over the L; the top's M7 straps (0.544 um, twelve to a tile pitch and a pair in each channel) drop onto those pins, onto the rails through stacks at every crossing, and onto the SRAMs' straps.
 
-Static drop is linear in current, so the limit of 3% at 1.25 times the power is 2.4% at the power that sign-off computes. The levels' drops add, so the budget is 1.7% for the top (bumps to the tile pins and the top's cells) and 0.7% for the tile (its pins to its cells), in functional mode and again in shift mode with random chain data. Each 64x256 counts 3.0 mW and each 64x64 1.2 mW in both modes.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pairs
+     - per net
+   * - M9 (vertical)
+     - 2.0 um straps 1.125 um apart, every 6.25 um, eight to the bump pitch
+     - 32%
+   * - M8 (horizontal)
+     - 1.8 um straps 1.0 um apart, every 5.6 um
+     - 32%
+   * - M7 (vertical)
+     - 0.544 um, twelve a tile pitch and one pair in each channel
+     - 6%
+   * - M5 and M6 over each SRAM
+     - 0.504 and 0.544 um straps every 3 um, 1 um in from the macro's edges
+     - 17% and 18%
+   * - M1 and M2
+     - 0.018 um rails on every row
+     -
+
+The sizes follow from the current. At the power that sign-off computed before the SRAM clocks were gated (255 mW at 0.7 V), each VDD bump delivers 364 / 18 = 20 mA, and the worst part of the old grid was M9: a 1.6 um strap at 0.401 ohm a square is 12.5 ohm over the 50 um to the next bump, and the own estimate of R19 put 40 mV of the worst SRAM's drop there. Spread over a 32% mesh in both directions the sheet is about 1.25 ohm a square, and the drop of a bump's current spreading out to half the bump pitch, I x R / (2 pi) x ln(25 / 8), is about 5 mV. Each bump's 16 um pad lands on the two or three M9 straps of its net under it (sign-off takes five feed points along each, ``flow/bump_sources.py``). An SRAM draws up to 8.6 mA with its clocks running every cycle (6 mW); its M4 supply pins every 0.77 um meet a 0.504 um M5 strap every 3 um, so each strap crossing carries tens of microamperes and the M5 and M6 pairs deliver the macro's current to the M7 straps over 10 to 15 crossings. The rails carry only the channel cells' current, a few microamperes a cell, over at most the 4.3 um from a channel's edge to its rail stacks.
+
+Static drop is linear in current, so the limit of 3% at 1.25 times the power is 2.4% at the power that sign-off computes. The levels' drops add, so the budget is 1.7% for the top (bumps to the tile pins and the top's cells) and 0.7% for the tile (its pins to its cells), in functional mode and again in shift mode with random chain data. Each 64x256 counts 3.0 mW and each 64x64 1.2 mW in both modes, beside what their models give for their clock pins.
 
 Area
 ----
