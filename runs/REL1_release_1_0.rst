@@ -109,6 +109,20 @@ pad, the wire pieces that it finds leaving the feed points carry 55.1 mA of
 the 184.9 mA that 129.4 mW draws at 0.7 V, so the report of the current
 per bump is not written; the drop figures above are sign-off's.
 
+``make reports-hold`` wrote the hold reports from the release's layouts
+and sign-off runs. Hold at FF, worst of each level and flat::
+
+    mode     level    worst hold ps  violating  endpoints
+    func     cluster  5.603          0          21223
+    func     flat     5.603          0          106191
+    shift    flat     5.603          0          98512
+    capture  flat     3.409          0          106414
+
+Across the shift phases (hold at FF, setup at SS), the strings' hops from a
+later phase to an earlier one keep 594.8 to 693.1 ps of hold, and the
+reports find 8 path exceptions and 16 case analyses, each with its written
+reason and each matching paths.
+
 Changes that these results ask for
 ----------------------------------
 
