@@ -360,6 +360,16 @@ Every run that decided something has a record here. Figures are the flow's own r
      - 148 (router)
      -
 
+   * - R22
+     - cluster
+     - tile pins taken in 0.35 um only (not kept): deck clean, routing check 5,566 markers
+     -
+     -
+     -
+     -
+     - 0 (deck)
+     -
+
 Records
 -------
 

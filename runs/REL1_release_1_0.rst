@@ -128,8 +128,10 @@ Changes that these results ask for
 
 - DRC at the tile pins: a via-free band of 1.3 um in place of 0.35 um was
   tried on the cache build and left 148 router violations and 6 shorts at
-  the route stage (R21), so it was not kept. The tile's own cuts within the
-  edge band, as obstructions of its abstract, are the next attempt.
+  the route stage (R21), and pins taken in only 0.35 um deep cleared the
+  deck but brought back 5,566 end-of-line markers in the routing check
+  (R22); neither was kept. The tile's own cuts within the edge band, as
+  obstructions of its abstract, are the next attempt.
 - SRAM clock window in the flat check: a wider margin in the ECO's trim, or
   the trim counted as the flat check counts it.
 - The IR report's current per bump: the pieces into each feed point found

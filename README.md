@@ -39,7 +39,7 @@ Release 1.0 is commit `b174d00`, built and signed off by one `make signoff` from
 
 Open, each in `signoff/pending` with its cause:
 
-- `cluster:drc`: ten V4 spacing markers (33 nm rule) at the first-row tiles' south pins, where the top's V4 lands on the pin's own wire, which the abstract now carries to clear the routing check, beside the tile's own V4, which the abstract does not carry. A via-free band of 1.3 um at the tiles' edges left router violations and shorts (R21); the next attempt gives the abstract the tile's cuts.
+- `cluster:drc`: ten V4 spacing markers (33 nm rule) at the first-row tiles' south pins, where the top's V4 lands on the pin's own wire, which the abstract now carries to clear the routing check, beside the tile's own V4, which the abstract does not carry. A via-free band of 1.3 um at the tiles' edges left router violations and shorts (R21), and pins taken in only 0.35 um cleared the deck but brought back 5,566 end-of-line markers in the routing check (R22); the next attempt gives the abstract the tile's cuts.
 - `cluster:macros` (`tool:`): sign-off's macro check judges the 32 SRAMs in the tiles' notches by the tiles' bounding boxes and counts 32 overlaps; the kit's technology LEF has no overlap layer to give the L. `flow/check_floorplan.py` stands in and passes (every SRAM in its notch, 4 um at every pin edge, no row or cell on a tile or SRAM).
 - `flat_timing`: the SRAM clock lead misses its window by 0.1 ps at FF (tile 1, 59.9 ps) and 0.4 ps at SS (tile 0, 170.4 ps); the ECO stage's trim keeps 5 ps to the window on its own estimate, which lies up to 5.4 ps from the flat check's.
 - The IR report's current per bump is not written: its own check finds only 55 of 185 mA at the feed points with two straps under each pad (REL1).
