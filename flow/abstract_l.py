@@ -24,6 +24,10 @@ from plan_file import read_plan
 # each, and only the band along the outer edges keeps the writer's detail.
 TILE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
 
+# Cut layers that the top's vias use (it routes on M2 to M7); the tile's own
+# cuts on them near its edges go into the abstract.
+CUT_LAYERS = ["V2", "V3", "V4", "V5", "V6"]
+
 # The rails of the south arm's top row reach this far past its edge.
 RAIL_LAYERS = {"M1", "M2"}
 RAIL_OVERHANG = 0.023
@@ -126,7 +130,7 @@ def tokens(statement):
 
 def generated_via(fields):
     cut_x, cut_y = (int(value) for value in fields["CUTSIZE"].split())
-    bottom, _, top = fields["LAYERS"].split()
+    bottom, cut, top = fields["LAYERS"].split()
     space_x, space_y = (int(value) for value in fields["CUTSPACING"].split())
     enclosure = [int(value) for value in fields["ENCLOSURE"].split()]
     rows, columns = (int(value) for value in fields.get("ROWCOL", "1 1").split())
@@ -141,6 +145,11 @@ def generated_via(fields):
         y = origin_y + shift_y
         shapes.append((layer, (x - half_x - enclose_x, y - half_y - enclose_y,
                                x + half_x + enclose_x, y + half_y + enclose_y)))
+    for row in range(rows):
+        for column in range(columns):
+            x0 = origin_x - half_x + column * (cut_x + space_x)
+            y0 = origin_y - half_y + row * (cut_y + space_y)
+            shapes.append((cut, (x0, y0, x0 + cut_x, y0 + cut_y)))
     return shapes
 
 
@@ -255,8 +264,8 @@ class Wiring:
                 point = (point[0], point[1], self.widths[layer] / 2)
 
 
-def read_routed_def(path, tech_path, pin_names, layers):
-    """Net of each named pin, and that net's metal on the given layers in DEF units."""
+def read_def_text(path, tech_path):
+    """The DEF's text, its units, the routing widths and every via it can use."""
     text = open(path).read()
     units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
     if not units:
@@ -264,6 +273,52 @@ def read_routed_def(path, tech_path, pin_names, layers):
     units = int(units.group(1))
     widths, vias = read_tech(tech_path, units)
     vias.update(read_def_vias(def_section(text, "VIAS")))
+    return text, units, widths, vias
+
+
+def read_def_cuts(path, tech_path, cut_layers):
+    """Every via cut of the routed DEF on the given layers, signal and supply, in microns.
+
+    Signal nets are read wire by wire; in the supply nets only the placed vias
+    carry cuts (a point followed by a via name).
+    """
+    text, units, widths, vias = read_def_text(path, tech_path)
+    cuts = Wiring("(all)", widths, {}, vias, set(cut_layers))
+    for statement in def_section(text, "NETS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if not match:
+            continue
+        cuts.net = match.group(1)
+        for field in re.split(r"\s\+\s+", statement)[1:]:
+            words = tokens(field)
+            if words[0] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                path_words = []
+                for word in words[1:] + ["NEW"]:
+                    if word == "NEW":
+                        if path_words:
+                            cuts.path(path_words, None)
+                        path_words = []
+                    else:
+                        path_words.append(word)
+    special = def_section(text, "SPECIALNETS")
+    for statement in special.split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if not match:
+            continue
+        cuts.net = match.group(1)
+        if re.search(r"\bDO\s+\d+\s+BY\b", statement):
+            fail(f"supply net {cuts.net} has a via array (DO ... BY), which is not read")
+        for x, y, name in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+([A-Za-z_][\w]*)\b", statement):
+            if name in ("NEW", "MASK"):
+                continue
+            cuts.via(name, None, int(x), int(y), "N")
+    return [(layer, tuple(value / units for value in rect))
+            for layer, rects in cuts.shapes.items() for rect in rects]
+
+
+def read_routed_def(path, tech_path, pin_names, layers):
+    """Net of each named pin, and that net's metal on the given layers in DEF units."""
+    text, units, widths, vias = read_def_text(path, tech_path)
 
     rule_widths = {}
     for statement in def_section(text, "NONDEFAULTRULES").split(";"):
@@ -453,6 +508,20 @@ def main():
         pin_layers = {pin_layer for shapes in pins.values() for pin_layer, _ in shapes}
         net_of, metal = read_routed_def(args.routed_def, args.tech_lef, set(pins), pin_layers)
         extensions = pin_extensions(pins, net_of, metal, (0.0, 0.0, width, height), band)
+    # The tile's own via cuts in the edge band and the pin strips, as cut
+    # obstructions: the top's router then keeps the cut spacing to them where
+    # it lands a via on a pin's own wire (ten V4 markers in REL1).
+    if args.routed_def:
+        keep = [(0.0, 0.0, width, height)]
+        for cut_layer, rect in read_def_cuts(args.routed_def, args.tech_lef, CUT_LAYERS):
+            outside = subtract_all([rect], interior)
+            in_strip = any(clip(rect, strip) for strip in (west_strip, south_strip))
+            if (outside or in_strip) and clip(rect, keep[0]):
+                if cut_layer not in layers:
+                    layers[cut_layer] = []
+                    order.append(cut_layer)
+                layers[cut_layer].append(rect)
+
     cuts = {}
     for name, shapes in pins.items():
         for pin_layer, rect in shapes:

@@ -91,7 +91,7 @@ def joined(shapes, seeds):
     return reached[len(seeds):]
 
 
-def problems(new, before, net_of, metal, band):
+def problems(new, before, net_of, metal, band, cuts=()):
     """Each way in which the new abstract's pins or obstruction are wrong."""
     found = []
     die = new.die
@@ -108,8 +108,20 @@ def problems(new, before, net_of, metal, band):
             if subtract_all([rect], cover):
                 found.append(f"{name}: {layer} {show(rect)} is not on the metal of net {net_of[name]}")
 
+    # On the cut layers that the top uses, the obstruction is the tile's own
+    # cuts: each is a drawn cut, and every cut in the outer edge band is there
+    for layer in abstract_l.CUT_LAYERS:
+        drawn = {tuple(round(value, 3) for value in rect) for cut_layer, rect in cuts if cut_layer == layer}
+        now = {tuple(round(value, 3) for value in rect) for rect in new.obstructions.get(layer, [])}
+        old = {tuple(round(value, 3) for value in rect) for rect in before.obstructions.get(layer, [])}
+        for rect in sorted(now - drawn - old):
+            found.append(f"{layer}: obstruction {show(rect)} is no cut of the tile")
+        for rect in sorted(drawn - now):
+            if subtract(rect, inner) and clip(rect, die):
+                found.append(f"{layer}: the tile's cut {show(rect)} in the edge band is not obstructed")
+
     # Obstruction leaves only where pins now stand, and none is added
-    for layer in sorted(set(before.obstructions) | set(new.obstructions)):
+    for layer in sorted((set(before.obstructions) | set(new.obstructions)) - set(abstract_l.CUT_LAYERS)):
         old = before.obstructions.get(layer, [])
         now = new.obstructions.get(layer, [])
         if sorted(old) == sorted(now):
@@ -153,7 +165,8 @@ def check(abstract, before, routed_def, tech_lef, band=1.2):
     old = Abstract(before)
     layers = {layer for shapes in new.pins.values() for layer, _ in shapes}
     net_of, metal = abstract_l.read_routed_def(routed_def, tech_lef, set(new.pins), layers)
-    return problems(new, old, net_of, metal, band)
+    cuts = abstract_l.read_def_cuts(routed_def, tech_lef, abstract_l.CUT_LAYERS)
+    return problems(new, old, net_of, metal, band, cuts)
 
 
 # Tests on the hand-written tile
@@ -214,7 +227,49 @@ def test_fails_on_the_abstract_without_wiring(tmp_path, run):
     found = case_check(before, before)
     flagged = {line.split(":")[0] for line in found}
     assert {"north_short", "north_long", "west_pin", "south_ndr", "east_pin"} <= flagged, found
-    assert all("covers pin shape" in line or "own net" in line for line in found)
+    pins = [line for line in found if not line.startswith("V")]
+    assert all("covers pin shape" in line or "own net" in line for line in pins)
+    cuts = sorted(line for line in found if line.startswith("V"))
+    assert len(cuts) == 7 and all("in the edge band is not obstructed" in line for line in cuts), cuts
+
+
+# The tile's cuts in the edge band, worked out by hand from tile.def: VIA45
+# of north_short, VIA34 turned E of west_pin, the two cuts of via45_gen of
+# clock_in, via34_rect of east_pin, and the supply via at (9.06, 0.5); the
+# supply via at (9.06, 2.5) lies inside the band and stays out
+EXPECTED_CUTS = {
+    "V3": {(1.113, 3.003, 1.137, 3.021), (11.491, 2.0, 11.509, 2.024)},
+    "V4": {(2.004, 9.904, 2.028, 9.928), (3.988, 0.564, 4.012, 0.588), (3.988, 0.612, 4.012, 0.636),
+           (9.048, 0.464, 9.072, 0.488), (9.048, 0.512, 9.072, 0.536)},
+}
+
+
+def test_cuts_in_the_band_are_obstructed(tmp_path, run):
+    before, after = written(tmp_path, run)
+    obstruction = Abstract(after).obstructions
+    found = {layer: {tuple(round(value, 3) for value in rect) for rect in obstruction.get(layer, [])}
+             for layer in abstract_l.CUT_LAYERS if obstruction.get(layer)}
+    assert found == EXPECTED_CUTS
+    assert not any(layer in Abstract(before).obstructions for layer in abstract_l.CUT_LAYERS)
+
+
+def test_fails_on_a_missing_or_foreign_cut(tmp_path, run):
+    before, after = written(tmp_path, run)
+    text = after.read_text()
+    line = "RECT 9.048 0.464 9.072 0.488 ;"
+    assert line in text
+    after.write_text(text.replace(line, "RECT 9.048 0.564 9.072 0.588 ;"))
+    assert sorted(case_check(after, before)) == [
+        "V4: obstruction (9.048 0.564 9.072 0.588) is no cut of the tile",
+        "V4: the tile's cut (9.048 0.464 9.072 0.488) in the edge band is not obstructed"]
+
+
+def test_fails_on_a_supply_via_array(tmp_path, run):
+    text = open(os.path.join(ROOT, CASES, "tile.def")).read()
+    routed = tmp_path / "tile.def"
+    routed.write_text(text.replace("( 9060 500 ) via45_gen", "( 9060 500 ) via45_gen DO 2 BY 1 STEP 100 0"))
+    result = write_abstract(run, tmp_path / "after.lef", routed_def=routed)
+    assert result.code != 0 and "DO ... BY" in result.output, result.output
 
 
 def test_fails_on_a_pin_shape_off_its_metal(tmp_path, run):

@@ -56,7 +56,9 @@ PINS 9 ;
 END PINS
 SPECIALNETS 1 ;
     - VDD ( PIN VDD ) + USE POWER
-      + ROUTED M5 120 + SHAPE STRIPE ( 9060 0 ) ( 9060 10000 ) ;
+      + ROUTED M5 120 + SHAPE STRIPE ( 9060 0 ) ( 9060 10000 )
+      NEW M4 0 + SHAPE STRIPE ( 9060 500 ) via45_gen
+      NEW M4 0 + SHAPE STRIPE ( 9060 2500 ) via45_gen ;
 END SPECIALNETS
 NETS 10 ;
     - north_short ( PIN north_short ) ( u1 Y ) + USE SIGNAL
