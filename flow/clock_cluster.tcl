@@ -365,6 +365,11 @@ set ::trunk_cell BUFx8_ASAP7_75t_L
 set ::trunk_first_cells {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
   HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# The ECO stage's trim also tries the sizes between those, for steps of a
+# picosecond or two at the head of a trunk
+set ::trunk_trim_cells [concat $::trunk_first_cells {BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}]
+
 proc hang_sram_clocks {pins muxes tile_latency low high} {
   set block [ord::get_db_block]
   set by_tile [dict create]
@@ -819,7 +824,7 @@ proc trim_sram_leads {tile_latency low high margin} {
   dict for {tile pins} $by_tile {
     set slow [tile_sram_lead $tile $pins slow $tile_latency 1]
     set fast [tile_sram_lead $tile $pins fast $tile_latency 1]
-    if {$fast >= $low + $margin && $slow <= $high - $margin} {
+    if {min($high - $slow, $fast - $low) >= $margin} {
       lappend lines [format "sram_trim %s kept: lead %.1f ps at SS, %.1f at FF" $tile $slow $fast]
       continue
     }
@@ -849,13 +854,16 @@ proc trim_sram_leads {tile_latency low high margin} {
     foreach tap $taps {
       $head_input disconnect
       $head_input connect $tap
-      foreach cell [lsort -unique [list $original {*}$::trunk_first_cells]] {
+      foreach cell [list $original {*}[lsort -unique $::trunk_trim_cells]] {
         replace_cell [get_cells $head] $cell
         set trial_slow [tile_sram_lead $tile $pins slow $tile_latency 1]
         set trial_fast [tile_sram_lead $tile $pins fast $tile_latency 1]
-        set cost [expr {abs(($trial_slow - $high) + ($trial_fast - $low)) + 1000 * (($trial_slow > $high - $margin) + ($trial_fast < $low + $margin))}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $tap $cell $trial_slow $trial_fast]
+        # The lead that stands nearer its bound decides: the trial that
+        # leaves the most to both bounds is kept, the present cell and tap on
+        # a tie, since the estimate lies some 5 ps from the flat check's
+        set score [expr {min($high - $trial_slow, $trial_fast - $low)}]
+        if {$best eq "" || $score > [lindex $best 0] + 0.05} {
+          set best [list $score $tap $cell $trial_slow $trial_fast]
         }
       }
     }

@@ -79,10 +79,13 @@ set pins_before [net_pins]
 
 # SRAM clocks: the trunks were chosen on placement estimates, whose error
 # grows with a trunk's length (tile 1 led by 51.4 ps at FF and tile 3 by
-# 174.6 ps at SS on extracted wires, R18). A tile outside the window, less
-# 5 ps, gets another cell at the head of its trunk.
+# 174.6 ps at SS on extracted wires, R18). A tile with less than 8 ps to
+# either bound of the window gets the cell and tap at the head of its trunk
+# that leave it the most to both: in REL1, with 5 ps kept to each bound, the
+# flat check read leads up to 5.4 ps beyond this stage's estimate, and two
+# tiles missed the window by 0.1 and 0.4 ps.
 set tile_latency [read_tile_latency $tile_dir/clock_latency.txt]
-lassign [trim_sram_leads $tile_latency 60 170 5] trim_lines trimmed
+lassign [trim_sram_leads $tile_latency 60 170 8] trim_lines trimmed
 puts [join $trim_lines \n]
 
 # Hold cells that the extracted wires do not need. The route stage repairs
