@@ -302,9 +302,19 @@ def read_sources(inputs, path, bumps):
 
 
 def bump_currents(inputs, folder, rail, feeds, pad):
-    """Current that each feed point sends into the grid: the pieces with one
-    end on the feed point's pad and the other off it."""
+    """Current that each feed point sends into the grid.
+
+    Sign-off holds every grid node on a feed point's square at the supply's
+    voltage, so no current runs between two such nodes, and every piece of
+    the grid with one end on the square and the other off it carries current
+    away from it (VDD) or into it (VSS): the table's unsigned currents of
+    those pieces add up to the feed point's current. A square that is not
+    the solver's shows as current between nodes on it, which fails."""
     path = inputs.use(os.path.join(folder, "ir", f"{rail}.current.csv"))
+    return feed_currents(path, feeds, pad), path
+
+
+def feed_currents(path, feeds, pad):
     table = read_table(path, CURRENT_HEADER, {0, 3})
     current = table["Current"]
     owner = []
@@ -320,12 +330,18 @@ def bump_currents(inputs, folder, rail, feeds, pad):
     leaving = (owner[0] >= 0) != (owner[1] >= 0)
     if not leaving.any():
         raise ReportError(f"{relative(path)}: no wire piece leaves any feed point")
+    inside = (owner[0] >= 0) & (owner[1] >= 0)
+    fed = float(current[leaving].sum())
+    if float(current[inside].sum()) > 1e-3 * fed:
+        raise ReportError(f"{relative(path)}: {current[inside].sum() * 1000:.3f} mA runs between nodes on the feed "
+                          f"points' squares of half width {pad} um, so they are not the squares that the solver "
+                          "held at the supply")
     feed_of = numpy.where(owner[0] >= 0, owner[0], owner[1])[leaving]
     per_feed = numpy.bincount(feed_of, weights=current[leaving], minlength=len(feeds))
     per_bump = {}
     for (_, _, _, bump), amps in zip(feeds, per_feed):
         per_bump[bump] = per_bump.get(bump, 0.0) + float(amps)
-    return per_bump, path
+    return per_bump
 
 
 # Pictures
@@ -533,8 +549,9 @@ def main():
     parser.add_argument("--out", default="build/reports")
     parser.add_argument("--worst", type=int, default=20)
     parser.add_argument("--scale", type=float, default=1.25)
-    parser.add_argument("--pad", type=float, default=0.8,
-                        help="half width (um) of the square pad over which sign-off feeds each point")
+    parser.add_argument("--pad", type=float, default=1.0,
+                        help="half width (um) of the square over which sign-off feeds each point: its IR "
+                             "run draws each feed point as a pin square of 2 um (REL1's ir/VDD.tcl)")
     arguments = parser.parse_args()
 
     folders = {}
