@@ -806,7 +806,7 @@ proc trunk_head {pin} {
 # or two buffers nearer the root: the choice that centres the leads in the
 # window best. The moved pin's wire is estimated from the extracted net
 # until the ECO routes it. Returns report lines and the names of changed cells.
-proc trim_sram_leads {tile_latency low high margin} {
+proc trim_sram_leads {tile_latency low high margin {taps_up 2}} {
   set by_tile [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -833,11 +833,11 @@ proc trim_sram_leads {tile_latency low high margin} {
     set original_net [$head_input getNet]
     set original [[[[ord::get_db_block] findInst $head] getMaster] getName]
 
-    # Taps: the present net and up to two nets nearer the root, through
+    # Taps: the present net and up to TAPS_UP nets nearer the root, through
     # buffers only, each a buffer's delay earlier
     set taps [list $original_net]
     set net $original_net
-    for {set step 0} {$step < 2} {incr step} {
+    for {set step 0} {$step < $taps_up} {incr step} {
       set driver [net_driver $net]
       if {$driver eq ""} {
         break

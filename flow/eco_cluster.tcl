@@ -146,33 +146,37 @@ detailed_placement
 
 # Nets whose pins changed, or whose cells moved or changed size, lose their
 # wires and are routed again; the rest keep theirs.
-set cells_after [cell_states]
-set touched_cells {}
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-    lappend touched_cells $name
+proc unroute_changed {cells_before pins_before} {
+  set block [ord::get_db_block]
+  set touched_cells {}
+  dict for {name state} [cell_states] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      lappend touched_cells $name
+    }
   }
-}
-set rerouted 0
-dict for {name names} [net_pins] {
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names}]
-  if {!$changed} {
-    foreach pin $names {
-      if {[lindex [split $pin /] 0] in $touched_cells} {
-        set changed 1
-        break
+  set rerouted 0
+  dict for {name names} [net_pins] {
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names}]
+    if {!$changed} {
+      foreach pin $names {
+        if {[lindex [split $pin /] 0] in $touched_cells} {
+          set changed 1
+          break
+        }
       }
     }
-  }
-  if {$changed} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$changed} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
     }
-    incr rerouted
   }
+  puts "eco: [llength $touched_cells] cells new, moved or resized; $rerouted nets routed again"
+  return [list $touched_cells $rerouted]
 }
-puts "eco: [llength $touched_cells] cells new, moved or resized; $rerouted nets routed again"
+lassign [unroute_changed $cells_before $pins_before] touched_cells rerouted
 global_route -end_incremental
 detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
 set markers [count_markers $out_dir/eco_drc.rpt]
@@ -186,6 +190,40 @@ extract_parasitics -ext_model_file $rules
 write_spef $out_dir/eco.spef
 read_spef $out_dir/eco.spef
 read_modes_again
+
+# Second trim, on this stage's own routed wires. A tap moved up the branch
+# is judged above without the wire that will join it to the trunk's head (the
+# extracted net predates the pin): on the first run with the 8 ps margin,
+# tile 1 then read 9.3 ps less lead at FF in the flat check than estimated,
+# and missed the window. Here the leads are measured on the new wires, and
+# only the head's cell is changed, which keeps every net's wires valid for
+# the estimate.
+set cells_before [cell_states]
+set pins_before [net_pins]
+lassign [trim_sram_leads $tile_latency 60 170 8 0] retrim_lines retrimmed
+puts [join $retrim_lines \n]
+if {[llength $retrimmed] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  detailed_placement
+  lassign [unroute_changed $cells_before $pins_before] retouched rererouted
+  lappend touched_cells {*}$retouched
+  incr rerouted $rererouted
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+  set markers [count_markers $out_dir/eco_drc.rpt]
+  fill_rows
+  set antennas [check_antennas -report_file $out_dir/eco_antennas.rpt]
+  check_run {routed route_violations antennas power_grid}
+  save_stage $out_dir eco
+  extract_parasitics -ext_model_file $rules
+  write_spef $out_dir/eco.spef
+  read_spef $out_dir/eco.spef
+  read_modes_again
+}
+foreach line $retrim_lines {
+  lappend trim_lines [string map {sram_trim sram_retrim} $line]
+}
 set after [scene_slacks]
 set lines [list "hold_cells_before [llength $hold_cells]" "hold_cells_removed $hold_removed" "eco_cells [llength $touched_cells]" "eco_nets $rerouted" "router_markers $markers" \
   "antenna_violations $antennas" {*}$trim_lines {*}[sram_clock_leads $tile_latency]]
