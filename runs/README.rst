@@ -369,6 +369,24 @@ Every run that decided something has a record here. Figures are the flow's own r
      -
      - 0 (deck)
      -
+   * - R23
+     - cluster
+     - the tile's own cuts as cut obstructions of its abstract: deck and routing check clean
+     -
+     -
+     -
+     - 0
+     - 0 (deck)
+     -
+   * - R24
+     - cluster
+     - SRAM lead trim with 8 ps and a second pass on the ECO's wires: flat window met
+     - +33.8 (flat)
+     -
+     - +5.6 (flat)
+     - 0
+     - 0
+     - lead 64.8 to 169.8 ps
 
 Records
 -------
