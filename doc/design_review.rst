@@ -29,7 +29,7 @@ First review
      - A 50 ps clock lead of the SRAMs at SS shrinks to about 27 ps at FF, so SRAM input hold fails on about 690 inputs a tile.
      - serious
      - Lead at least 60 ps at FF and at most 170 ps at SS; any rest fixed inside the tile on its port paths.
-     - SRAM clock-lead report at SS and FF from the built tree, and the ECO stage's trim on extracted wires (``sram_trim`` and ``sram_lead`` lines of the ECO and final reports); the flat check's lead over each tile's earliest and latest register and hold at FF on every SRAM pin (own checks of REL1)
+     - SRAM clock-lead report at SS and FF from the built tree, and the ECO stage's trim on extracted wires (``sram_trim``, ``sram_retrim`` and ``sram_lead`` lines of the ECO and final reports); the flat check's lead over each tile's earliest and latest register and hold at FF on every SRAM pin (own checks of REL2: 64.8 ps at FF to 169.8 ps at SS, met)
    * - DR-4
      - In shift mode top paths of phase 0 reach tile registers of phases 1 to 3, whose scan flip-flops keep a D hold check; hold fails by up to 1.47 ns at FF.
      - serious

@@ -387,6 +387,15 @@ Every run that decided something has a record here. Figures are the flow's own r
      - 0
      - 0
      - lead 64.8 to 169.8 ps
+   * - REL2
+     - both
+     - release 1.1, one make signoff from a clean checkout (tile PASS; cluster OPEN: macros only)
+     - +40.0 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0 (deck)
+     - IR 1.01%, 129 mW
 
 Records
 -------
