@@ -116,6 +116,18 @@ in REL1): the feed points carry what the power draws at 0.7 V::
     shift  VDD   18     209.97    15.156   11.665   7.254     1.30
     shift  VSS   18     209.97    15.249   11.665   8.186     1.31
 
+The cluster's worst VDD drop in the functional run lies at the north-east
+corner, on the SRAM clock trunks' buffers and the vector SRAMs of tile 4::
+
+    cluster VDD: 7.09 mV, 1.013% of 0.7 V (the level's share of the limit is 1.7%), at 129.4 mW
+    1     sram_clock_u_tile429916   BUFx8_ASAP7_75t_L    447.660  204.930  7.091
+    2     u_vec4_1.u_macro          fakeregfile_64x64    429.556  207.072  5.824
+    3     sram_clock_u_tile329830   BUFx8_ASAP7_75t_L    447.660  96.390   5.413
+
+Its drop map, as ``scripts/ir_report.py`` drew it in this build
+(``build/reports/ir_func_cluster_VDD.png``), is committed as
+``doc/ir_cluster_vdd_func.png``.
+
 Hold at FF from the hold reports, worst of each level and flat::
 
     mode     level    worst hold ps  violating  endpoints
