@@ -54,3 +54,16 @@ timing view and register spread, where the flat check times them with the
 clock's slew at each tile's pin in the cluster. Left as it stands: the
 figure rests on the estimate's error staying below the margin, and a
 trim that times the tiles' registers flat would remove it.
+
+A probe after the release (a timer session on the cache build's ECO
+database and parasitics, not part of the flow) looked for the estimate's
+error. The clock's slew at the tiles' clock pins is 8 to 16 ps at FF and 15
+to 22 ps at SS, and the tile's timing model gives its latest clock tree path
+4 to 6 ps longer at those slews than at the zero slew of the tile's own run,
+from which the stage takes the register latency. That matches tiles 1 and 4
+(+4.0 and +5.6 ps) but not tiles 2, 3 and 7 (-2.3, +1.9 and +0.4 ps). A
+second difference, found by reading the two scripts: the stage takes the
+mean of the early and late arrival, and the flat check the late arrival
+with its 5% derate, which lengthens the lead by a few percent. Neither is
+folded into the trim yet; the record keeps the release's 0.2 ps at SS as a
+weak point.
