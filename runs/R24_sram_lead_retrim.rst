@@ -57,8 +57,9 @@ trim that times the tiles' registers flat would remove it.
 
 A probe after the release (a timer session on the cache build's ECO
 database and parasitics, not part of the flow) looked for the estimate's
-error. The clock's slew at the tiles' clock pins is 8 to 16 ps at FF and 15
-to 22 ps at SS, and the tile's timing model gives its latest clock tree path
+error. The clock's slew at the tiles' clock pins (report_slews, its min
+and max figures read as FF and SS) is 8 to 16 ps at FF and 14 to 22 ps at
+SS, and the tile's timing model gives its latest clock tree path
 4 to 6 ps longer at those slews than at the zero slew of the tile's own run,
 from which the stage takes the register latency. That matches tiles 1 and 4
 (+4.0 and +5.6 ps) but not tiles 2, 3 and 7 (-2.3, +1.9 and +0.4 ps). A
