@@ -19,7 +19,7 @@ COMBINATIONAL = re.compile(r"^(A2O1A1|O2A1O1I|AND|AO|AOI|BUF|CKINV|FA|HA|HB|INV|
 BUFFER = re.compile(r"^(BUF|CKINV|HB|INV)")
 OTHER_SEQUENTIAL = re.compile(r"^(ASYNC_DFF|DFF|DHL|DLL)")
 CLOCK_NAME = re.compile(r"^(clkbuf|sram_clock|clock_root_delay)|_clock_delay|_port_buffer")
-REPAIR_NAME = re.compile(r"^(rebuffer|split|wire|input|output|max_length|load_slew|scan_out_buffer)")
+REPAIR_NAME = re.compile(r"^(rebuffer|split|wire|input|output|max_length|load_slew|scan_out_buffer|scan_en_tree)")
 CLOCK_PINS = {"CLK", "clk"}
 
 KINDS = [
