@@ -12,7 +12,11 @@ TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(PNR) $(EQCHECK); do $$tool --ver
 
 # Layout: one stage script a session. The run record makes the exit code tell
 # whether the checks that the script names with check_run passed.
-PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+# Hooks: the settings that only this tool has, which the layout scripts call
+# by name (flow_hook in flow/setup.tcl). The file enters every stage's stamp.
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR_STAGE_FILES := $(PNR_HOOKS)
+PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 PNR_RECORD = --run-record
 
 # Synthesis at SS with the project's script
