@@ -172,7 +172,7 @@ endef
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: FORCE $(call stage_inputs,$(1),$(2))
 	@for file in $(call flow_first,$(1),$(2)); do [ -f $$$$file ] || { echo "make: $$$$file does not exist yet, so the $(2) stage of the $(1) cannot run" >&2; exit 1; }; done
-	$$(call stamp,"$$(TOOL_VERSIONS)" "$$(PLATFORM_DIR)",$$(STAGE_FILES_$(1)_$(2)) $$(SDC_FILES_$(1)) $(call stage_inputs,$(1),$(2)))
+	$$(call stamp,"$$(TOOL_VERSIONS)" "$$(PLATFORM_DIR)",$$(STAGE_FILES_$(1)_$(2)) $$(PNR_STAGE_FILES) $$(SDC_FILES_$(1)) $(call stage_inputs,$(1),$(2)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	rm -f $(BUILD)/$(1)/$(2).failed.odb
@@ -199,7 +199,7 @@ $(TILE_LATENCY) $(TILE_GDS): $(BUILD)/tile/final.odb
 define view_rules
 $(BUILD)/$(1)/views.stamp: FORCE $(BUILD)/$(1)/final.odb $(call tile_inputs,$(1),views)
 	@for file in $(call flow_first,$(1),views); do [ -f $$$$file ] || { echo "make: $$$$file does not exist yet, so the views of the $(1) cannot be written" >&2; exit 1; }; done
-	$$(call stamp,"$$(TOOL_VERSIONS)" "$$(PLATFORM_DIR)",$$(STAGE_FILES_$(1)_views) $$(SDC_FILES_$(1)) $(BUILD)/$(1)/final.odb $(call tile_inputs,$(1),views))
+	$$(call stamp,"$$(TOOL_VERSIONS)" "$$(PLATFORM_DIR)",$$(STAGE_FILES_$(1)_views) $$(PNR_STAGE_FILES) $$(SDC_FILES_$(1)) $(BUILD)/$(1)/final.odb $(call tile_inputs,$(1),views))
 
 $$(call view_files,$(1)) &: $(BUILD)/$(1)/views.stamp
 	mkdir -p $(VIEW_DIR_$(1))

@@ -10,8 +10,12 @@ proc pin_arrival {scene pin} {
 }
 
 # The tile's latency from its clock pin to its registers, by corner: a dict
-# of registers and sram_port_registers to {slow mean fast mean}
-proc read_tile_latency {path} {
+# of registers and sram_port_registers to {slow mean fast mean}, their
+# spreads, registers_late to {slow {min max} fast {min max}} (late arrivals
+# from the clk pin's load) and clock_pin_slew to {slow ps fast ps}. With the
+# tile's SS and FF timing models, also clock_tree_path: the models' rising
+# min and max clock tree path tables at each corner, by input slew.
+proc read_tile_latency {path {libs {}}} {
   if {![file exists $path]} {
     error "$path does not exist: the tile's final stage writes it"
   }
@@ -21,17 +25,77 @@ proc read_tile_latency {path} {
     if {[regexp {^(\w+) (slow|fast) mean ([-0-9.]+) min ([-0-9.]+) max ([-0-9.]+)} $line -> kind corner mean low high]} {
       dict set latency $kind $corner $mean
       dict set latency ${kind}_spread $corner [list [expr {$low - $mean}] [expr {$high - $mean}]]
+      dict set latency ${kind}_range $corner [list $low $high]
+    } elseif {[regexp {^clock_pin_slew (slow|fast) ([-0-9.]+)$} $line -> corner slew]} {
+      dict set latency clock_pin_slew $corner $slew
     }
   }
   close $channel
-  foreach kind {registers sram_port_registers} {
+  foreach kind {registers sram_port_registers registers_late clock_pin_slew} {
     foreach corner {slow fast} {
       if {![dict exists $latency $kind $corner]} {
-        error "$path gives no $kind latency at $corner"
+        error "$path gives no $kind at $corner"
+      }
+    }
+  }
+  if {[llength $libs] > 0} {
+    foreach corner {slow fast} lib $libs {
+      foreach kind {min max} {
+        dict set latency clock_tree_path $corner $kind [clock_tree_path_table $lib clk $kind]
       }
     }
   }
   return $latency
+}
+
+# The rising clock tree path table of a block's clock pin in its Liberty
+# model, as {slews delays}
+proc clock_tree_path_table {lib pin kind} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    set start [string first "pin($pin)" $text]
+  }
+  if {$start < 0} {
+    error "$lib has no pin $pin"
+  }
+  set body [string range $text $start [expr {$start + 20000}]]
+  # The table's opening brace is matched by "." so that no brace stands
+  # in the pattern
+  set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]+)\"\\)"
+  if {![regexp $pattern $body -> template values]} {
+    error "$lib: no rising ${kind}_clock_tree_path table on pin $pin"
+  }
+  set pattern "lu_table_template\\($template\\)\\s*.\\s*variable_1\[^;\]*;\\s*index_1\\(\"(\[^\"\]+)\"\\)"
+  if {![regexp $pattern $text -> index]} {
+    error "$lib: no index of template $template"
+  }
+  set slews [split [string map {" " ""} $index] ,]
+  set delays [split [string map {" " ""} $values] ,]
+  if {[llength $slews] != [llength $delays] || [llength $slews] < 2} {
+    error "$lib: ${kind}_clock_tree_path table and its index differ in length"
+  }
+  return [list $slews $delays]
+}
+
+# Linear interpolation in a {slews delays} table, held to its ends
+proc table_at {table slew} {
+  lassign $table slews delays
+  set last [expr {[llength $slews] - 1}]
+  if {$slew <= [lindex $slews 0]} {
+    return [lindex $delays 0]
+  }
+  for {set i 1} {$i <= $last} {incr i} {
+    set x1 [lindex $slews $i]
+    if {$slew <= $x1 || $i == $last} {
+      set x0 [lindex $slews [expr {$i - 1}]]
+      set y0 [lindex $delays [expr {$i - 1}]]
+      set y1 [lindex $delays $i]
+      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+  }
 }
 
 # The five clock muxes, each named by the clock it passes in the test modes:
@@ -679,32 +743,14 @@ proc net_driver {net} {
   return ""
 }
 
-# The point of the rows nearest to x y, in database units
-proc nearest_row_point {x y} {
-  set best ""
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    set px [expr {min(max($x, [$box xMin]), [$box xMax] - 1000)}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $px $py]
-    }
-  }
-  return [lrange $best 1 2]
-}
-
 # Lead of a tile's SRAM clocks over its SRAM port registers at one corner:
 # the smallest over the pins at SS, where it is bounded from above, and the
 # smallest at FF, where it is bounded from below, both from midpoints
-proc tile_sram_lead {tile pins corner tile_latency {extremes 0}} {
-  set latency [dict get $tile_latency sram_port_registers $corner]
-  # With extremes, the tile's earliest register at FF and its latest at SS
-  # (the spread over all its registers), as the flat check counts the lead
-  if {$extremes} {
-    lassign [dict get $tile_latency registers_spread $corner] low high
-    set latency [expr {[dict get $tile_latency registers $corner] + ($corner eq "slow" ? $high : $low)}]
+proc tile_sram_lead {tile pins corner tile_latency {model mean}} {
+  if {$model eq "flat"} {
+    return [tile_sram_lead_flat $tile $pins $corner $tile_latency]
   }
+  set latency [dict get $tile_latency sram_port_registers $corner]
   set registers [expr {[pin_arrival func_$corner [get_pins $tile/clk]] + $latency}]
   set leads {}
   foreach pin $pins {
@@ -716,8 +762,42 @@ proc tile_sram_lead {tile pins corner tile_latency {extremes 0}} {
   return [tcl::mathfunc::min {*}$leads]
 }
 
+# Late arrival of the rising clock edge at a pin
+proc pin_late_arrival {scene pin} {
+  tee -variable text -quiet [list report_arrival -scene $scene $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrives at [get_full_name $pin] in $scene"
+  }
+  return $late
+}
+
+# The lead as the flat check counts it: late arrivals alone, at FF the
+# tile's earliest register against the latest SRAM pin, at SS its latest
+# register against the earliest pin. The tile's part is its own session's,
+# from the clk pin's load, moved by the difference that its timing model's
+# clock tree path table gives between the slew at the tile's pin here and
+# the slew in the tile's session. On release 1.1's layout this agreed with
+# the flat check within 0.3 ps (R25).
+proc tile_sram_lead_flat {tile pins corner tile_latency} {
+  lassign [dict get $tile_latency registers_late_range $corner] earliest latest
+  set kind [expr {$corner eq "slow" ? "max" : "min"}]
+  set inside [expr {$corner eq "slow" ? $latest : $earliest}]
+  set table [dict get $tile_latency clock_tree_path $corner $kind]
+  set slew [pin_rise_slew func_$corner [get_pins $tile/clk]]
+  set shift [expr {[table_at $table $slew] - [table_at $table [dict get $tile_latency clock_pin_slew $corner]]}]
+  set registers [expr {[pin_late_arrival func_$corner [get_pins $tile/clk]] + $inside + $shift}]
+  set leads {}
+  foreach pin $pins {
+    lappend leads [expr {$registers - [pin_late_arrival func_$corner [get_pins $pin]]}]
+  }
+  if {$corner eq "slow"} {
+    return [tcl::mathfunc::max {*}$leads]
+  }
+  return [tcl::mathfunc::min {*}$leads]
+}
+
 # Lead of every SRAM clock pin at SS and FF, as report lines
-proc sram_clock_leads {tile_latency} {
+proc sram_clock_leads {tile_latency {model mean}} {
   set lines {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -731,8 +811,8 @@ proc sram_clock_leads {tile_latency} {
         continue
       }
       set pin [$inst getName]/$port
-      set slow [tile_sram_lead $tile [list $pin] slow $tile_latency]
-      set fast [tile_sram_lead $tile [list $pin] fast $tile_latency]
+      set slow [tile_sram_lead $tile [list $pin] slow $tile_latency $model]
+      set fast [tile_sram_lead $tile [list $pin] fast $tile_latency $model]
       lappend lines [format "sram_lead %s %s slow %.1f fast %.1f" $pin $tile $slow $fast]
     }
   }
@@ -822,8 +902,8 @@ proc trim_sram_leads {tile_latency low high margin {taps_up 2}} {
   set lines {}
   set changed {}
   dict for {tile pins} $by_tile {
-    set slow [tile_sram_lead $tile $pins slow $tile_latency 1]
-    set fast [tile_sram_lead $tile $pins fast $tile_latency 1]
+    set slow [tile_sram_lead $tile $pins slow $tile_latency flat]
+    set fast [tile_sram_lead $tile $pins fast $tile_latency flat]
     if {min($high - $slow, $fast - $low) >= $margin} {
       lappend lines [format "sram_trim %s kept: lead %.1f ps at SS, %.1f at FF" $tile $slow $fast]
       continue
@@ -856,8 +936,8 @@ proc trim_sram_leads {tile_latency low high margin {taps_up 2}} {
       $head_input connect $tap
       foreach cell [list $original {*}[lsort -unique $::trunk_trim_cells]] {
         replace_cell [get_cells $head] $cell
-        set trial_slow [tile_sram_lead $tile $pins slow $tile_latency 1]
-        set trial_fast [tile_sram_lead $tile $pins fast $tile_latency 1]
+        set trial_slow [tile_sram_lead $tile $pins slow $tile_latency flat]
+        set trial_fast [tile_sram_lead $tile $pins fast $tile_latency flat]
         # The lead that stands nearer its bound decides: the trial that
         # leaves the most to both bounds is kept, the present cell and tap on
         # a tie, since the estimate lies some 5 ps from the flat check's

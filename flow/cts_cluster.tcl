@@ -1,14 +1,4 @@
-# Cluster clock tree: the five clock muxes at the clock entry, one tree
-# behind them balanced over the four groups and the ring branch, the SRAM
-# clocks hung ahead of their tile's registers, then timing repair at SS and FF
-# in every mode.
-#   OUT_DIR      build/cluster; gets cts.odb, cts.def, cts.rpt and cts_clock.rpt
-#   IN_DB        placed database (default OUT_DIR/place.odb)
-#   TILE_DIR     build/tile, with clock_latency.txt from the tile's final stage
-#   TILE_LEF     the tile's abstract (default TILE_DIR/views/bcg_tile.lef)
-#   TILE_LIB     the tile's SS timing model; the FF one is read beside it
-#   SDC, SDC_SHIFT, SDC_CAPTURE  constraints of the three modes
-#   THREADS      at most 8
+# Cluster clock tree stage (flow notes: stage scripts).
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing.tcl
@@ -30,6 +20,7 @@ read_lef $tile_lef
 read_fast_libraries
 read_block_views $tile_lib [string map {_SS. _FF.} $tile_lib]
 read_db $in_db
+flow_hook design_read
 define_modes [list func [require_env SDC] shift [require_env SDC_SHIFT] capture [require_env SDC_CAPTURE]] \
   {func slow func fast shift slow shift fast capture slow capture fast}
 source $platform_dir/setRC.tcl
@@ -58,8 +49,10 @@ set clock_ports {clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 set muxes [clock_muxes {clk ring_clk} {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 place_clock_muxes $muxes $clock_ports
 
-# Placement again from where the cells stand, with room for routes
-global_placement -incremental -routability_driven -timing_driven -density 0.45
+# Placement again from where the cells stand, with room for routes. Nets
+# keep their timing weights, but the netlist stays: with its repair on, this
+# placement took scan enable's tree from 293 buffers to 1,968 (R25).
+global_placement -incremental -routability_driven -timing_driven -keep_resize_below_overflow 0 -density 0.45
 detailed_placement
 
 # Ties, buffers at the ports, then the wide nets, scan enable and test mode
@@ -76,6 +69,13 @@ foreach port $clock_ports {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports $port]] \
     -buffer_name ${port}_port_buffer -net_name ${port}_port -location [list [to_microns $x] [to_microns $y]]
 }
+# Scan enable's tree, planned: a buffer for every 20 pins or fewer, split
+# by place, then a level of BUFx8 and a root BUFx12. Placement's repair had
+# built chains of small cells at the slew limit, 2.5 ns deep at SS at the
+# top (R25); repair below then holds the tree to slew and load.
+lassign [build_fanout_tree scan_en 20 {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}] levels buffers pins
+puts "scan_en tree: $buffers buffers in $levels levels for $pins pins"
+detailed_placement
 estimate_parasitics -placement
 repair_design_all_nets {scan_en test_mode} -slew_margin 15
 detailed_placement
@@ -126,7 +126,8 @@ set leads_before [sram_clock_leads $tile_latency]
 read_modes_again
 estimate_parasitics -placement
 set before [scene_slacks]
-repair_timing -setup_margin 0 -hold_margin 5
+# Setup alone: hold is repaired once, on extracted wires (R25)
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_run {clocked power_grid}
 save_stage $out_dir cts

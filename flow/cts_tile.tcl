@@ -1,10 +1,4 @@
-# Tile clock tree: wide nets buffered, one tree from clk, then timing repair
-# at SS and FF in the functional and shift modes.
-#   OUT_DIR      build/tile; gets cts.odb, cts.def, cts.rpt and cts_clock.txt
-#   IN_DB        placed database (default OUT_DIR/place.odb)
-#   SDC          functional constraints (constraints/tile_func.sdc)
-#   SDC_SHIFT    shift constraints (constraints/tile_shift.sdc)
-#   THREADS      at most 8
+# Tile clock tree stage (flow notes: stage scripts).
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing.tcl
@@ -17,6 +11,7 @@ if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
 
 read_fast_libraries
 read_db $in_db
+flow_hook design_read
 
 # Capture mode is left out: the tile ignores test_mode, so capture times the
 # same hold paths as the functional mode, at a longer period.
@@ -69,9 +64,11 @@ if {$x < [microns $notch_x1]} {
   odb::dbBlockage_create $block $x $row_bottom [microns $notch_x1] $row_top
 }
 
-# Placement again from where the cells stand, with room for routes
+# Placement again from where the cells stand, with room for routes. Nets
+# keep their timing weights, but the netlist stays: with its repair on, this
+# placement took scan enable's tree from 71 buffers to 852 (R25).
 set density [expr {[dict get $plan utilization] + 0.09}]
-global_placement -incremental -routability_driven -timing_driven -density $density
+global_placement -incremental -routability_driven -timing_driven -keep_resize_below_overflow 0 -density $density
 detailed_placement
 
 # The clock gates' test enables are tied low by synthesis: a tie cell each
@@ -86,6 +83,13 @@ buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # Scan enable and the other wide nets. Scan enable sits under case analysis
 # in every mode, so it is buffered only when asked; sign-off holds it to the
 # slew limit all the same.
+# Scan enable's tree, planned: a buffer for every 20 pins or fewer, split
+# by place, then a level of BUFx8 and a root BUFx12. Placement's repair had
+# built chains of small cells at the slew limit, 2.5 ns deep at SS at the
+# top (R25); repair below then holds the tree to slew and load.
+lassign [build_fanout_tree scan_en 20 {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}] levels buffers pins
+puts "scan_en tree: $buffers buffers in $levels levels for $pins pins"
+detailed_placement
 estimate_parasitics -placement
 repair_design_all_nets {scan_en test_mode} -slew_margin 15
 detailed_placement
@@ -140,7 +144,8 @@ detailed_placement
 read_modes_again
 estimate_parasitics -placement
 set before [scene_slacks]
-repair_timing -setup_margin 0 -hold_margin 5
+# Setup alone: hold is repaired once, on extracted wires (R25)
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
 check_run {placement clocked power_grid}

@@ -1,12 +1,4 @@
-# Cluster ECO on the routed database: timing repair on extracted wires, then
-# an incremental route of the nets that it touched.
-#   OUT_DIR      build/cluster; gets eco.odb, eco.def, eco.spef and eco.rpt
-#   IN_DB        routed database (default OUT_DIR/route.odb)
-#   TILE_DIR     build/tile
-#   TILE_LEF     the tile's abstract (default TILE_DIR/views/bcg_tile.lef)
-#   TILE_LIB     the tile's SS timing model; the FF one is read beside it
-#   SDC, SDC_SHIFT, SDC_CAPTURE  constraints of the three modes
-#   THREADS      at most 8
+# Cluster ECO stage on the routed database (flow notes: stage scripts).
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing.tcl
@@ -29,6 +21,7 @@ read_lef $tile_lef
 read_fast_libraries
 read_block_views $tile_lib [string map {_SS. _FF.} $tile_lib]
 read_db $in_db
+flow_hook design_read
 set ::clock_tree_built 1
 define_modes [list func [require_env SDC] shift [require_env SDC_SHIFT] capture [require_env SDC_CAPTURE]] \
   {func slow func fast shift slow shift fast capture slow capture fast}
@@ -42,9 +35,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # Extracted timing of the routed database
-extract_parasitics -ext_model_file $rules
-write_spef $out_dir/eco_before.spef
-read_spef $out_dir/eco_before.spef
+extract_wires $out_dir/eco_before.spef $tile_lef
 # The port budgets count from the mean clock arrival, which the constraints
 # measure when they are read: read them again on the extracted wires, as
 # sign-off reads them. Read before the extraction, they had put one scan
@@ -79,69 +70,98 @@ set pins_before [net_pins]
 
 # SRAM clocks: the trunks were chosen on placement estimates, whose error
 # grows with a trunk's length (tile 1 led by 51.4 ps at FF and tile 3 by
-# 174.6 ps at SS on extracted wires, R18). A tile with less than 8 ps to
-# either bound of the window gets the cell and tap at the head of its trunk
-# that leave it the most to both: in REL1, with 5 ps kept to each bound, the
-# flat check read leads up to 5.4 ps beyond this stage's estimate, and two
-# tiles missed the window by 0.1 and 0.4 ps.
-set tile_latency [read_tile_latency $tile_dir/clock_latency.txt]
-lassign [trim_sram_leads $tile_latency 60 170 8] trim_lines trimmed
+# 174.6 ps at SS on extracted wires, R18). The lead is measured as the flat
+# check counts it (tile_sram_lead_flat, on OpenROAD's extraction), and a
+# tile with less than SRAM_MARGIN to either bound of the window gets the cell
+# and tap at the head of its trunk that leave it the most to both. The
+# margin is the 5 ps that the leads keep in the flat check and 1 ps for what
+# the estimate missed on release 1.1's layout (0.3 ps) and for the wires of
+# the ECO's reroute.
+set sram_margin 6.0
+set tile_latency [read_tile_latency $tile_dir/clock_latency.txt [list $tile_lib [string map {_SS. _FF.} $tile_lib]]]
+lassign [trim_sram_leads $tile_latency 60 170 $sram_margin] trim_lines trimmed
 puts [join $trim_lines \n]
 
-# Hold cells that the extracted wires do not need. The route stage repairs
-# hold on global-route estimates, some 50 ps pessimistic at FF, and its delay
-# cells then cost setup: four on a ring crossing took 112 ps where the
-# extracted hold slack through them was 126 ps, and the crossing missed its
-# bound by 12 ps (R20). A cell goes when every path through it keeps
-# HOLD_MARGIN after losing its delay, in every mode at both corners; each is
-# judged again just before, on the timing as it then stands.
-set hold_margin 10.0
-set hold_delay {HB1xp67 20 HB2xp67 28 HB3xp67 35 HB4xp67 40 BUFx2 20}
-proc hold_slack_through {pin} {
-  set worst 1e9
+# The hold cells on the fanin of each end that misses MARGIN at any corner
+# grow one size (HB1 to HB2 and so on), where the end's setup slack at SS
+# keeps SETUP_MARGIN plus the 15 ps that a step costs there at most. Returns
+# the number of cells swapped.
+proc upsize_hold_cells {margin setup_margin} {
+  set swapped 0
+  set ends {}
   foreach scene {func_fast shift_fast capture_fast func_slow shift_slow capture_slow} {
-    tee -variable text -quiet [list report_slack -scene $scene $pin]
-    foreach {all value} [regexp -all -inline {[rf] (-?[0-9.]+|INF|-INF):} $text] {
-      if {[string is double -strict $value]} {
-        set factor [expr {[string match *_slow $scene] ? 0.5 : 1.0}]
-        set worst [expr {min($worst, $value * $factor)}]
-      }
+    foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      lappend ends [get_full_name [get_property $path endpoint]]
     }
   }
-  return $worst
-}
-proc removable_hold_cell {inst} {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(HB\dxp67|BUFx2)_} $master -> kind]} {
-    return 0
+  foreach end [lsort -unique $ends] {
+    set pin [get_pins $end]
+    set setup 1e9
+    foreach scene {func_slow shift_slow capture_slow} {
+      tee -variable text -quiet [list report_slack -scene $scene $pin]
+      foreach {all value} [regexp -all -inline {:(-?[0-9.]+)} $text] {
+        set setup [expr {min($setup, $value)}]
+      }
+    }
+    if {$setup < $setup_margin + 15.0} {
+      puts "eco: [get_full_name $pin] misses hold, but its setup slack ($setup ps) leaves no room"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    while {1} {
+      set driver ""
+      foreach candidate [get_pins -of_objects $net] {
+        if {[get_property $candidate direction] eq "output"} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {![string match hold* $name]} {
+        break
+      }
+      set next [dict get {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+        HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L} [get_property $cell ref_name]]
+      if {$next ne [get_property $cell ref_name]} {
+        replace_cell $cell $next
+        incr swapped
+      }
+      set net [get_nets -of_objects [get_pins $name/A]]
+    }
   }
-  set delay [dict get $::hold_delay $kind]
-  return [expr {[hold_slack_through [get_pins [$inst getName]/Y]] - $delay >= $::hold_margin}]
-}
-set hold_cells {}
-foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
-    lappend hold_cells $inst
-  }
+  puts "eco: $swapped hold cells grown one size"
+  return $swapped
 }
 
-# Repair. The route stage fixed hold on global-route estimates, which put
-# up to four delay cells on the stream inputs; on extracted wires these
-# paths then missed setup by up to 24.5 ps with 69 ps of hold in hand. Setup
-# repair may take such buffers out or resize them, and hold repair mends
-# only the ends that then miss: with a margin to keep in hand everywhere it
-# added 1,392 buffers.
+# Repair on extracted wires: setup first, then hold, once. No earlier stage
+# repairs hold: on global-route estimates, some 50 ps pessimistic at FF, the
+# route stage had put in 7,288 hold cells, and their delay then cost setup (a
+# ring crossing missed its bound by 12 ps behind four of them, R20). HOLD_MARGIN
+# is kept in hand against the wires of the incremental route below (flow
+# notes).
+set hold_margin 8.0
+# Setup is repaired with SETUP_MARGIN in hand beyond the +30 ps that sign-off
+# is to keep, for the hold cells and the reroute that follow: with 3 ps, the
+# worst output path read +3.7 ps here and -6.1 ps after them (R25).
+set setup_margin 35.0
 remove_fillers
 global_route -start_incremental
-set hold_removed 0
-foreach inst $hold_cells {
-  if {[removable_hold_cell $inst] && ![catch {remove_buffers [list [$inst getName]]}]} {
-    incr hold_removed
-  }
-}
-puts "eco: $hold_removed of [llength $hold_cells] hold cells taken out on extracted wires"
-repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+# Only the ends that miss the margin are padded: without -hold_missed_only
+# the repair also keeps slack in hand at ends that meet it, and put 12,437
+# cells in, most of them on scan hops with 8 to 20 ps of hold already
+# (R25). Its cap of 20% of the instances is raised, which it reached once
+# with ends still missing.
+# The same setup margin binds the hold repair, which else takes setup down to
+# zero: its cells on a ready input's shared stretch left +15.6 ps (R25).
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only -max_buffer_percent 50
+# Where the repair found no room for another cell (RSZ-9913: the reset
+# synchroniser beside the west ports kept +3.4 ps), the hold cells already on
+# the path grow one size, if the end keeps the setup margin
+upsize_hold_cells $hold_margin $setup_margin
 detailed_placement
 
 # Nets whose pins changed, or whose cells moved or changed size, lose their
@@ -186,21 +206,19 @@ check_run {routed route_violations antennas power_grid}
 save_stage $out_dir eco
 
 # Extracted timing after the ECO
-extract_parasitics -ext_model_file $rules
-write_spef $out_dir/eco.spef
-read_spef $out_dir/eco.spef
+extract_wires $out_dir/eco.spef $tile_lef
 read_modes_again
 
 # Second trim, on this stage's own routed wires. A tap moved up the branch
 # is judged above without the wire that will join it to the trunk's head (the
-# extracted net predates the pin): on the first run with the 8 ps margin,
+# extracted net predates the pin): on the first run with an 8 ps margin,
 # tile 1 then read 9.3 ps less lead at FF in the flat check than estimated,
 # and missed the window. Here the leads are measured on the new wires, and
 # only the head's cell is changed, which keeps every net's wires valid for
 # the estimate.
 set cells_before [cell_states]
 set pins_before [net_pins]
-lassign [trim_sram_leads $tile_latency 60 170 8 0] retrim_lines retrimmed
+lassign [trim_sram_leads $tile_latency 60 170 $sram_margin 0] retrim_lines retrimmed
 puts [join $retrim_lines \n]
 if {[llength $retrimmed] > 0} {
   remove_fillers
@@ -216,17 +234,21 @@ if {[llength $retrimmed] > 0} {
   set antennas [check_antennas -report_file $out_dir/eco_antennas.rpt]
   check_run {routed route_violations antennas power_grid}
   save_stage $out_dir eco
-  extract_parasitics -ext_model_file $rules
-  write_spef $out_dir/eco.spef
-  read_spef $out_dir/eco.spef
+  extract_wires $out_dir/eco.spef $tile_lef
   read_modes_again
 }
 foreach line $retrim_lines {
   lappend trim_lines [string map {sram_trim sram_retrim} $line]
 }
 set after [scene_slacks]
-set lines [list "hold_cells_before [llength $hold_cells]" "hold_cells_removed $hold_removed" "eco_cells [llength $touched_cells]" "eco_nets $rerouted" "router_markers $markers" \
-  "antenna_violations $antennas" {*}$trim_lines {*}[sram_clock_leads $tile_latency]]
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_cells
+  }
+}
+set lines [list "hold_cells $hold_cells" "eco_cells [llength $touched_cells]" "eco_nets $rerouted" "router_markers $markers" \
+  "antenna_violations $antennas" {*}$trim_lines {*}[sram_clock_leads $tile_latency flat]]
 foreach line $before {
   lappend lines "before_$line"
 }

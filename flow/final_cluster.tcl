@@ -1,15 +1,4 @@
-# Cluster final layout: the database, DEF and netlist for sign-off, timing
-# on extracted wires at SS and FF with the clock balance and the SRAM clock
-# leads, GDS with the tile's and a picture.
-#   OUT_DIR      build/cluster; gets final.odb, final.def, final.v, final.spef,
-#                final.gds, final.png, final.rpt and final_clock.rpt
-#   IN_DB        database after the ECO (default OUT_DIR/eco.odb)
-#   TILE_DIR     build/tile, with final.gds and clock_latency.txt
-#   TILE_LEF     the tile's abstract (default TILE_DIR/views/bcg_tile.lef)
-#   TILE_LIB     the tile's SS timing model; the FF one is read beside it
-#   SDC, SDC_SHIFT, SDC_CAPTURE  constraints of the three modes
-#   PYTHON       Python with the klayout module (default python3)
-#   THREADS      at most 8
+# Cluster final layout stage (flow notes: stage scripts).
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing.tcl
@@ -32,6 +21,7 @@ read_lef $tile_lef
 read_fast_libraries
 read_block_views $tile_lib [string map {_SS. _FF.} $tile_lib]
 read_db $in_db
+flow_hook design_read
 set ::clock_tree_built 1
 define_modes [list func [require_env SDC] shift [require_env SDC_SHIFT] capture [require_env SDC_CAPTURE]] \
   {func slow func fast shift slow shift fast capture slow capture fast}
@@ -39,7 +29,7 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 set rules $platform_dir/rcx_patterns.rules
-set tile_latency [read_tile_latency $tile_dir/clock_latency.txt]
+set tile_latency [read_tile_latency $tile_dir/clock_latency.txt [list $tile_lib [string map {_SS. _FF.} $tile_lib]]]
 
 # Sign-off reads the DEF. Both are written before extraction, which drops
 # the router's patches.
@@ -49,9 +39,7 @@ drt::check_drc -output_file $out_dir/final_drc.rpt
 set markers [count_markers $out_dir/final_drc.rpt]
 
 # Timing on extracted wires, read back as sign-off reads them
-extract_parasitics -ext_model_file $rules
-write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
+extract_wires $out_dir/final.spef $tile_lef
 read_modes_again
 set slacks [scene_slacks]
 
@@ -72,7 +60,7 @@ report_checks -scenes shift_fast -path_delay min -group_path_count 5 >> $out_dir
 # Clock balance over the groups and the ring branch, and the SRAM leads
 set muxes [clock_muxes {clk ring_clk} {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 set clock_lines [branch_latencies $muxes $tile_latency]
-lappend clock_lines {*}[branch_skews $muxes $tile_latency] {*}[sram_clock_leads $tile_latency]
+lappend clock_lines {*}[branch_skews $muxes $tile_latency] {*}[sram_clock_leads $tile_latency flat]
 write_report $out_dir/final_clock.rpt $clock_lines
 
 # The scan inputs are false paths in functional mode, so the ends that they
@@ -91,8 +79,19 @@ set timed_state [expr {[llength $untimed] == 0 ? "pass" : "fail"}]
 check_run -note [list timed $timed_state "scan-input ends timed in shift mode; untimed: [llength $untimed] [lrange $untimed 0 3]"] \
   {routed route_violations setup hold limits}
 
+# Delay of the scan enable and test mode trees from their ports, which the
+# specification's test-mode protocol counts on
+set tree_lines {}
+foreach port {scan_en test_mode} {
+  foreach corner {slow fast} {
+    lassign [constant_net_delay $port func_$corner [require_env SDC]] delay pins
+    lappend tree_lines "${port}_tree_${corner}_ps [format %.1f $delay]"
+  }
+  lappend tree_lines "${port}_tree_pins $pins"
+}
+
 set lines [list "drc_markers $markers" "scan_input_ends_untimed_in_shift [llength $untimed]"]
-lappend lines {*}$limit_lines {*}$slacks
+lappend lines {*}$limit_lines {*}$tree_lines {*}$slacks
 write_report $out_dir/final.rpt $lines
 puts [join $lines \n]
 

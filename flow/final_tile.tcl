@@ -1,13 +1,4 @@
-# Tile final layout: the database, DEF and netlist for sign-off, timing on
-# extracted wires at SS and FF, the clock latency for the top, GDS and a
-# picture.
-#   OUT_DIR      build/tile; gets final.odb, final.def, final.v, final.spef,
-#                final.gds, final.png, final.rpt and clock_latency.txt
-#   IN_DB        routed database (default OUT_DIR/route.odb)
-#   SDC          functional constraints (constraints/tile_func.sdc)
-#   SDC_SHIFT    shift constraints (constraints/tile_shift.sdc)
-#   PYTHON       Python with the klayout module (default python3)
-#   THREADS      at most 8
+# Tile final layout stage (flow notes: stage scripts).
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing.tcl
@@ -21,6 +12,7 @@ if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
 
 read_fast_libraries
 read_db $in_db
+flow_hook design_read
 set ::clock_tree_built 1
 define_modes [list func [require_env SDC] shift [require_env SDC_SHIFT]] \
   {func slow func fast shift slow shift fast}
@@ -36,9 +28,7 @@ drt::check_drc -output_file $out_dir/final_drc.rpt
 set markers [count_markers $out_dir/final_drc.rpt]
 
 # Timing on extracted wires, read back as sign-off reads them
-extract_parasitics -ext_model_file $rules
-write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
+extract_wires $out_dir/final.spef
 set slacks [scene_slacks]
 
 # Sign-off holds the nets of scan enable and test mode to the slew limit too,
@@ -59,9 +49,20 @@ report_clock_latency -scenes func_slow >> $out_dir/final_skew.rpt
 report_clock_latency -scenes func_fast >> $out_dir/final_skew.rpt
 write_tile_clock_latency $out_dir/clock_latency.txt
 
+# Delay of the scan enable tree from its port, which the specification's
+# test-mode protocol counts on (the tile reads no test_mode)
+set tree_lines {}
+foreach port {scan_en} {
+  foreach corner {slow fast} {
+    lassign [constant_net_delay $port func_$corner [require_env SDC]] delay pins
+    lappend tree_lines "${port}_tree_${corner}_ps [format %.1f $delay]"
+  }
+  lappend tree_lines "${port}_tree_pins $pins"
+}
+
 set lines [list "drc_markers $markers" \
   "utilization_l_pct [format %.2f [expr {100.0 * [cell_area] / [dict get $plan l_area]}]]"]
-lappend lines {*}$limit_lines {*}$slacks
+lappend lines {*}$limit_lines {*}$tree_lines {*}$slacks
 write_report $out_dir/final.rpt $lines
 puts [join $lines \n]
 

@@ -1,12 +1,4 @@
-# Cluster floorplan: eight tiles as hard macros in two rows, each with its
-# four SRAMs in the tile's notch, channels between them for the top's cells.
-#   NETLIST   synthesized cluster netlist (tiles as black boxes)
-#   OUT_DIR   build/cluster, for floorplan.odb, floorplan.def and the plan files
-#   TILE_LEF  the tile's abstract with the L's obstructions (default
-#             build/tile/tile.lef beside OUT_DIR); tile.plan is read beside
-#             OUT_DIR too
-#   RTL_DIR   RTL sources, for the design units' instance names (default rtl)
-#   THREADS   at most 8
+# Cluster floorplan stage (flow notes: stage scripts).
 
 source [file dirname [info script]]/setup.tcl
 

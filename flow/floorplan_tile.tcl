@@ -1,9 +1,4 @@
-# Tile floorplan: an L-shaped placement area in a rectangular die, with the
-# element's SRAMs (instances of the top) in the north-east notch.
-#   NETLIST   synthesized tile netlist
-#   OUT_DIR   build/tile, for floorplan.odb, floorplan.def and the plan files
-#   RTL_DIR   RTL sources, for the design units' instance names (default rtl)
-#   THREADS   at most 8
+# Tile floorplan stage (flow notes: stage scripts).
 
 source [file dirname [info script]]/setup.tcl
 

@@ -1,12 +1,4 @@
-# Read-back of a level's hand-off abstract in a session of its own, against
-# the level's final database.
-#   DESIGN        tile or cluster
-#   TOP           bcg_tile or bcg_cluster
-#   LEF           the abstract to check
-#   IN_DB         the level's final database
-#   TILE_LEF      the tile's abstract, which the cluster's reader needs beside its own
-#   TILE_PLAN     the tile's plan, with its notch (tile only)
-#   PLATFORM_DIR  ASAP7 platform folder (default $FLOW_HOME/platforms/asap7)
+# Read-back of a hand-off abstract (flow notes: stage scripts).
 
 set problems {}
 set facts {}

@@ -1,15 +1,4 @@
-# Own estimate of static drop on one supply of a placed or routed database,
-# for choosing the grid between sign-off runs. It is not sign-off: sign-off's
-# ir check decides. The kit's sheet and cut resistances (ohm a square, ohm a
-# cut) are applied to the database's layers; the instances draw the power of
-# a sign-off power run (its power/instances.tsv); the net is fed at the
-# points of a sources file (layer x y in um, one a line), or with SOURCES
-# set to bumps, under the plan's bumps (PLAN).
-#
-# Environment: ODB, NET, POWER_TSV, SOURCES, OUT (a folder), and optionally
-# EXTRA_MW (see below), PDN_SCRIPT (the grid is torn up and drawn again by that script first, with
-# $plan read from PLAN) and IDEAL_LAYERS (layers whose resistance is set to
-# almost nothing, to split the drop between the layers).
+# Own static drop estimate on one supply (flow notes: stage scripts).
 
 foreach name {ODB NET POWER_TSV SOURCES OUT} {
   if {![info exists ::env($name)]} { puts stderr "ir_probe: $name is not set"; exit 1 }

@@ -1,6 +1,4 @@
-# Cluster power grid: rails in the channels, M7 straps onto the tiles' M6
-# pins and the SRAM grids, an M8 mesh, and M9 pairs under the bump columns.
-# Sourced by floorplan_cluster.tcl with $plan set.
+# Cluster power grid, sourced by floorplan_cluster.tcl with $plan set.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

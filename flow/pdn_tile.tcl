@@ -1,5 +1,4 @@
-# Tile power grid: M1 and M2 rails, M5 and M6 straps, twice as dense over the
-# FMA lanes. Sourced by floorplan_tile.tcl with $plan, $block and $tech set.
+# Tile power grid, sourced by floorplan_tile.tcl with $plan, $block, $tech set.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

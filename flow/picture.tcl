@@ -1,8 +1,4 @@
-# Picture of a layout, run in openroad with QT_QPA_PLATFORM=offscreen.
-#   DEF         layout to draw
-#   IMAGE       PNG to write
-#   BLOCK_LEFS  abstracts of hardened blocks in the layout (optional)
-#   WIDTH       picture width in pixels (default 900)
+# Picture of a layout, run in openroad (flow notes: stage scripts).
 
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(PLATFORM_DIR)

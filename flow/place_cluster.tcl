@@ -1,16 +1,4 @@
-# Cluster placement: scan swap of the top's flip-flops, global placement,
-# eight top chains stitched by location, legalisation, timing and a trial
-# global route.
-#   OUT_DIR   build/cluster; gets place.odb, place.def, scan_chains.txt and
-#             place.rpt
-#   IN_DB     floorplan database (default OUT_DIR/floorplan.odb)
-#   TILE_LEF  the tile's abstract with the L's obstructions (default
-#             build/tile/tile.lef beside OUT_DIR)
-#   SDC       functional constraints (constraints/cluster_func.sdc)
-#   TILE_LIB_SS  timing view of the tile at SS (optional; without it the
-#             tiles are black boxes and paths through them are not timed)
-#   RTL_DIR   RTL sources, for the synchronizers' instance names (default rtl)
-#   THREADS   at most 8
+# Cluster placement stage (flow notes: stage scripts).
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/scan.tcl
@@ -36,6 +24,7 @@ if {[info exists ::env(TILE_LIB_SS)] && [file exists $::env(TILE_LIB_SS)]} {
   read_liberty $::env(TILE_LIB_SS)
 }
 read_db $in_db
+flow_hook design_read
 read_sdc $sdc
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01

@@ -1,11 +1,4 @@
-# Tile placement: scan swap, global placement, chain stitching by location,
-# legalisation, then timing at SS and a trial global route.
-#   OUT_DIR   build/tile; gets place.odb, place.def, scan_chains.txt,
-#             place.rpt and the abstract tile.lef
-#   IN_DB     floorplan database (default OUT_DIR/floorplan.odb)
-#   SDC       functional constraints (constraints/tile_func.sdc)
-#   RTL_DIR   RTL sources, for the synchronizers' instance names (default rtl)
-#   THREADS   at most 8
+# Tile placement stage (flow notes: stage scripts).
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/scan.tcl
@@ -18,6 +11,7 @@ if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
   set in_db $::env(IN_DB)
 }
 read_db $in_db
+flow_hook design_read
 read_sdc $sdc
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* *_ASAP7_75t_R}

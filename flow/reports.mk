@@ -5,8 +5,26 @@
 REPORTS := $(BUILD)/reports
 REPORT_THREADS := $(if $(filter 1 2 3 4,$(THREADS)),$(THREADS),4)
 
-.PHONY: reports reports-ir reports-hold
-reports: reports-ir reports-hold
+.PHONY: reports reports-ir reports-hold reports-buffers reports-power
+reports: reports-ir reports-hold reports-buffers reports-power
+
+# Every buffer of both levels by the repair that named it and the net it
+# serves, from the final layouts
+reports-buffers:
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/buffer_classes.py --lef $(TILE_LEF) \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  $(BUILD)/tile/final.def $(BUILD)/cluster/final.def > $(REPORTS)/buffers.txt \
+	  || { cat $(REPORTS)/buffers.txt; exit 1; }
+	tail -n 1 $(REPORTS)/buffers.txt
+
+# Power at TT of the workload and shift runs, split into each level's own
+# cells, the tiles and the SRAMs
+reports-power:
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/power_split.py --out $(REPORTS)/power_split.txt \
+	  tile=$(BUILD)/signoff/tile tile-shift=$(BUILD)/signoff/tile-shift \
+	  cluster=$(BUILD)/signoff/cluster cluster-shift=$(BUILD)/signoff/cluster-shift
 
 reports-ir:
 	$(PYTHON) scripts/ir_report.py --tile-dir $(BUILD)/tile --cluster-dir $(BUILD)/cluster \

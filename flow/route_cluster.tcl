@@ -1,13 +1,4 @@
-# Cluster routing: global route, repair on its wires, detailed route, slew
-# repair on extracted wires, fillers.
-#   OUT_DIR      build/cluster; gets route.odb, route.def, route.v, route.spef and
-#                route.rpt
-#   IN_DB        database with the clock tree (default OUT_DIR/cts.odb)
-#   TILE_DIR     build/tile
-#   TILE_LEF     the tile's abstract (default TILE_DIR/views/bcg_tile.lef)
-#   TILE_LIB     the tile's SS timing model; the FF one is read beside it
-#   SDC, SDC_SHIFT, SDC_CAPTURE  constraints of the three modes
-#   THREADS      at most 8
+# Cluster routing stage (flow notes: stage scripts).
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing.tcl
@@ -29,6 +20,7 @@ read_lef $tile_lef
 read_fast_libraries
 read_block_views $tile_lib [string map {_SS. _FF.} $tile_lib]
 read_db $in_db
+flow_hook design_read
 set ::clock_tree_built 1
 define_modes [list func [require_env SDC] shift [require_env SDC_SHIFT] capture [require_env SDC_CAPTURE]] \
   {func slow func fast shift slow shift fast capture slow capture fast}
@@ -73,7 +65,10 @@ set global [scene_slacks]
 # Repair on the global routes
 global_route -start_incremental
 repair_design_all_nets {scan_en test_mode} -slew_margin 15
-repair_timing -setup_margin 0 -hold_margin 5
+# Setup alone: hold is repaired once, in the ECO stage on extracted wires.
+# On global-route estimates, some 50 ps pessimistic at FF, this repair had put
+# in 7,288 hold cells of which the ECO then took 8,334 of all out again (R25).
+repair_timing -setup -setup_margin 0
 detailed_placement
 global_route -end_incremental
 
@@ -86,9 +81,7 @@ write_db $out_dir/route.first.odb
 
 # Slew repair on extracted wires. The detailed routes of scan enable's tree
 # came out 10% over the limit that the global routes had met.
-extract_parasitics -ext_model_file $rules
-write_spef $out_dir/route.spef
-read_spef $out_dir/route.spef
+extract_wires $out_dir/route.spef $tile_lef
 global_route -start_incremental
 repair_design_all_nets {scan_en test_mode} -slew_margin 10
 detailed_placement
@@ -103,9 +96,7 @@ save_stage $out_dir route
 write_verilog $out_dir/route.v
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $rules
-write_spef $out_dir/route.spef
-read_spef $out_dir/route.spef
+extract_wires $out_dir/route.spef $tile_lef
 set routed [scene_slacks]
 report_checks -scenes func_slow -path_delay max -group_path_count 5 > $out_dir/route_timing.rpt
 report_checks -scenes func_fast -path_delay min -group_path_count 5 >> $out_dir/route_timing.rpt

@@ -46,3 +46,28 @@ proc count_markers {path} {
   close $channel
   return $count
 }
+
+# Extraction of the routed layout for the timer, in OpenROAD's extractor with
+# the platform's rules and via resistances (flow/extract.tcl), through a DEF
+# beside SPEF. The layout tool's own extractor read the SRAM clock leads 7 to
+# 15 ps longer at SS than sign-off's parasitics and the flat check do, and
+# timed setup some 4 ps worse (R25); repairs and trims on extracted wires
+# read these. LEFS: abstracts of blocks beyond the platform's cells and SRAMs.
+proc extract_wires {spef {lefs {}}} {
+  set def [file rootname $spef].rc.def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(PLATFORM_DIR) $::platform_dir
+  set log [file rootname $spef].rc.log
+  file delete -force $spef
+  if {[catch {exec openroad -no_splash -no_init -threads $::threads -exit $::flow_dir/extract.tcl > $log 2>@1} message]} {
+    error "extraction of $def failed: $message (see $log)"
+  }
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $def]} {
+    error "extraction of $def wrote no $spef (see $log)"
+  }
+  file delete $def
+  read_spef $spef
+}

@@ -1,10 +1,4 @@
-# Tile routing: global route, repair on its wires, detailed route, slew repair
-# on extracted wires, fillers.
-#   OUT_DIR      build/tile; gets route.odb, route.def, route.v, route.spef and route.rpt
-#   IN_DB        database with the clock tree (default OUT_DIR/cts.odb)
-#   SDC          functional constraints (constraints/tile_func.sdc)
-#   SDC_SHIFT    shift constraints (constraints/tile_shift.sdc)
-#   THREADS      at most 8
+# Tile routing stage (flow notes: stage scripts).
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing.tcl
@@ -18,6 +12,7 @@ if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
 
 read_fast_libraries
 read_db $in_db
+flow_hook design_read
 set ::clock_tree_built 1
 define_modes [list func [require_env SDC] shift [require_env SDC_SHIFT]] \
   {func slow func fast shift slow shift fast}
@@ -59,7 +54,8 @@ set global [scene_slacks]
 # Repair on the global routes
 global_route -start_incremental
 repair_design_all_nets {scan_en test_mode} -slew_margin 15
-repair_timing -setup_margin 0 -hold_margin 5
+# Setup alone: hold is repaired once, below, on extracted wires (R25)
+repair_timing -setup -setup_margin 0
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -68,13 +64,23 @@ check_placement
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 set first_markers [count_markers $out_dir/route_drc.rpt]
 
-# Slew repair on extracted wires. The detailed routes of scan enable's tree
-# came out 10% over the limit that the global routes had met.
-extract_parasitics -ext_model_file $rules
-write_spef $out_dir/route.spef
-read_spef $out_dir/route.spef
+# Slew and hold repair on extracted wires, the tile's ECO. The detailed
+# routes of scan enable's tree came out 10% over the limit that the global
+# routes had met. Hold is repaired here alone, with HOLD_MARGIN in hand
+# against the wires of the incremental route that follows (flow notes).
+set hold_margin 8.0
+extract_wires $out_dir/route.spef
+read_modes_again
 global_route -start_incremental
 repair_design_all_nets {scan_en test_mode} -slew_margin 10
+# Setup on the extracted wires with SETUP_MARGIN in hand: the flat check
+# times the tile's own paths up to 47 ps worse than the tile's session does
+# (an FMA path read +68.4 ps here and +21.4 ps flat, R25), and is to keep
+# +30 ps. Then hold, only at the ends that miss its margin, without taking
+# setup under that margin.
+set setup_margin 80.0
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only -max_buffer_percent 50
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
@@ -88,9 +94,7 @@ save_stage $out_dir route
 write_verilog $out_dir/route.v
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $rules
-write_spef $out_dir/route.spef
-read_spef $out_dir/route.spef
+extract_wires $out_dir/route.spef
 set routed [scene_slacks]
 report_checks -scenes func_slow -path_delay max -group_path_count 5 > $out_dir/route_timing.rpt
 report_checks -scenes func_fast -path_delay min -group_path_count 5 >> $out_dir/route_timing.rpt

@@ -1,6 +1,4 @@
-# Scan insertion by odb: swap the flip-flops for the kit's scan flip-flops,
-# then stitch chains by location once the cells are placed. The tool has no
-# scan commands of its own that work on ASAP7.
+# Scan insertion by odb: flip-flop swap and chain stitching by location.
 
 # Swaps every plain flip-flop for its scan twin under the same name, with SE
 # on the scan enable port. ASAP7's scan flops have QN only: a flop with Q gets

@@ -1,6 +1,4 @@
-# Platform, libraries and shared procedures, sourced by every layout stage.
-#   THREADS       threads to use, at most 8 (default 8)
-#   PLATFORM_DIR  ASAP7 platform folder (default $FLOW_HOME/platforms/asap7)
+# Platform, libraries and shared procedures of every stage.
 
 set flow_dir [file dirname [file normalize [info script]]]
 
@@ -36,6 +34,18 @@ foreach flavour {LVT RVT SLVT} {
 }
 foreach master $sram_masters {
   read_liberty $platform_dir/lib/NLDM/$master.lib
+}
+
+# Hooks of the layout tool: a file named by PNR_HOOKS may define procs
+# flow_hook_NAME, which flow_hook NAME calls; without one it does nothing.
+proc flow_hook {name args} {
+  if {[info commands flow_hook_$name] eq ""} {
+    return ""
+  }
+  return [flow_hook_$name {*}$args]
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
 }
 
 proc microns {value} {
@@ -189,6 +199,21 @@ proc create_fence {name type boxes cells} {
     $group addInst $inst
   }
   return $region
+}
+
+# The point of the rows nearest to x y, in database units
+proc nearest_row_point {x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set px [expr {min(max($x, [$box xMin]), [$box xMax] - 1000)}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  return [lrange $best 1 2]
 }
 
 proc save_stage {out_dir stage} {

@@ -1,16 +1,4 @@
-# The cluster's hand-off views at one corner: timing model, parasitics,
-# netlist, constraints of each mode and abstract. Each corner gets a session
-# of its own with only its libraries read, since a session with several gives
-# every view the slow clock-to-output.
-#   OUT_DIR      build/cluster, with final.odb
-#   IN_DB        final database (default OUT_DIR/final.odb)
-#   VIEW_CORNER  SS, TT or FF
-#   VIEW_LIB     timing model to write, as OUT_DIR/views/bcg_cluster_CORNER.lib;
-#                the SPEF, netlist and constraints go beside it
-#   VIEW_LEF     abstract to write (OUT_DIR/views/bcg_cluster.lef)
-#   TILE_LIB     the tile's SS timing model; this corner's lies beside it
-#   SDC, SDC_SHIFT, SDC_CAPTURE  constraints of the three modes
-#   THREADS      at most 8
+# Cluster block views, one corner a session (flow notes: stage scripts).
 
 foreach name {OUT_DIR VIEW_CORNER VIEW_LIB VIEW_LEF TILE_LIB SDC SDC_SHIFT SDC_CAPTURE} {
   if {![info exists ::env($name)]} {

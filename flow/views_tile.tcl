@@ -1,16 +1,4 @@
-# The tile's block views at one corner: timing model, abstract, parasitics,
-# netlist and constraints. Each corner gets a session of its own with only
-# its libraries read, since a session with several gives every view the slow
-# clock-to-output.
-#   OUT_DIR      build/tile, with final.odb, tile.plan and straps.plan
-#   IN_DB        final database (default OUT_DIR/final.odb)
-#   VIEW_CORNER  SS, TT or FF
-#   VIEW_LIB     timing model to write, as OUT_DIR/views/bcg_tile_CORNER.lib;
-#                the SPEF, netlist and constraints go beside it
-#   VIEW_LEF     abstract to write (OUT_DIR/views/bcg_tile.lef)
-#   SDC          functional constraints (constraints/tile_func.sdc)
-#   SDC_SHIFT, SDC_CAPTURE  test-mode constraints, written out for the top
-#   THREADS      at most 8
+# Tile block views, one corner a session (flow notes: stage scripts).
 
 foreach name {OUT_DIR VIEW_CORNER VIEW_LIB VIEW_LEF SDC} {
   if {![info exists ::env($name)]} {
