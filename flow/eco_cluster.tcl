@@ -216,10 +216,27 @@ read_modes_again
 # and missed the window. Here the leads are measured on the new wires, and
 # only the head's cell is changed, which keeps every net's wires valid for
 # the estimate.
+# Setup is repaired again on these wires where the hold cells and the
+# reroute took it under SETUP_MARGIN (35.6 to 31.0 ps at SS on the cache
+# build, R25), with sizing and buffering only, so that no hold cell goes.
 set cells_before [cell_states]
 set pins_before [net_pins]
 lassign [trim_sram_leads $tile_latency 60 170 $sram_margin 0] retrim_lines retrimmed
 puts [join $retrim_lines \n]
+set worst_setup 1e9
+foreach line [scene_slacks] {
+  if {[regexp {^setup_\S+_ps (\S+)$} $line -> value] && [string is double -strict $value]} {
+    set worst_setup [expr {min($worst_setup, $value)}]
+  }
+}
+if {$worst_setup < $setup_margin} {
+  puts "eco: setup $worst_setup ps, under $setup_margin: repaired again"
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  global_route -end_incremental
+  lappend retrimmed setup
+}
 if {[llength $retrimmed] > 0} {
   remove_fillers
   global_route -start_incremental
