@@ -341,7 +341,7 @@ proc build_fanout_tree {port group cells} {
       incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     lassign [nearest_row_point [expr {$sum_x / [llength $inverted_loads]}] [expr {$sum_y / [llength $inverted_loads]}]] x y
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] ${port}_inverted]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] ${port}_inverter]
     $inverter setLocation $x $y
     $inverter setPlacementStatus PLACED
     set inverted_net [odb::dbNet_create $block ${port}_inverted]
