@@ -129,7 +129,7 @@ set before [scene_slacks]
 # Setup alone: hold is repaired once, on extracted wires (R25)
 repair_timing -setup -setup_margin 0
 detailed_placement
-check_run {clocked power_grid}
+flow_step stage_checks {clocked power_grid}
 save_stage $out_dir cts
 
 estimate_parasitics -placement

@@ -148,7 +148,7 @@ set before [scene_slacks]
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
-check_run {placement clocked power_grid}
+flow_step stage_checks {placement clocked power_grid}
 save_stage $out_dir cts
 
 estimate_parasitics -placement

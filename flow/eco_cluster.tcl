@@ -151,17 +151,17 @@ set setup_margin 35.0
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
-# Only the ends that miss the margin are padded: without -hold_missed_only
-# the repair also keeps slack in hand at ends that meet it, and put 12,437
-# cells in, most of them on scan hops with 8 to 20 ps of hold already
-# (R25). Its cap of 20% of the instances is raised, which it reached once
-# with ends still missing.
+# Hold is repaired only at the ends that miss the margin (the layout tool's
+# step repair_missed_hold): a repair that also keeps slack in hand at ends
+# that meet it put 12,437 cells in, most of them on scan hops with 8 to 20 ps
+# of hold already (R25), and reached its cap of 20% of the instances once
+# with ends still missing, so the cap is raised.
 # The same setup margin binds the hold repair, which else takes setup down to
 # zero: its cells on a ready input's shared stretch left +15.6 ps (R25).
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only -max_buffer_percent 50
-# Where the repair found no room for another cell (RSZ-9913: the reset
-# synchroniser beside the west ports kept +3.4 ps), the hold cells already on
-# the path grow one size, if the end keeps the setup margin
+flow_step repair_missed_hold $hold_margin $setup_margin
+# Where the repair found no room for another cell (the reset synchroniser
+# beside the west ports kept +3.4 ps), the hold cells already on the path
+# grow one size, if the end keeps the setup margin
 upsize_hold_cells $hold_margin $setup_margin
 detailed_placement
 
@@ -203,7 +203,7 @@ detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
 set markers [count_markers $out_dir/eco_drc.rpt]
 fill_rows
 set antennas [check_antennas -report_file $out_dir/eco_antennas.rpt]
-check_run {routed route_violations antennas power_grid}
+flow_step stage_checks {routed route_violations antennas power_grid}
 save_stage $out_dir eco
 
 # Extracted timing after the ECO
@@ -250,7 +250,7 @@ if {[llength $retrimmed] > 0} {
   set markers [count_markers $out_dir/eco_drc.rpt]
   fill_rows
   set antennas [check_antennas -report_file $out_dir/eco_antennas.rpt]
-  check_run {routed route_violations antennas power_grid}
+  flow_step stage_checks {routed route_violations antennas power_grid}
   save_stage $out_dir eco
   extract_wires $out_dir/eco.spef $tile_lef
   read_modes_again

@@ -76,8 +76,8 @@ foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only] {
 }
 set_mode func
 set timed_state [expr {[llength $untimed] == 0 ? "pass" : "fail"}]
-check_run -note [list timed $timed_state "scan-input ends timed in shift mode; untimed: [llength $untimed] [lrange $untimed 0 3]"] \
-  {routed route_violations setup hold limits}
+flow_step stage_checks {routed route_violations setup hold limits} \
+  [list timed $timed_state "scan-input ends timed in shift mode; untimed: [llength $untimed] [lrange $untimed 0 3]"]
 
 # Delay of the scan enable and test mode trees from their ports, which the
 # specification's test-mode protocol counts on

@@ -226,7 +226,7 @@ dict for {name box_list} $boxes {
 }
 
 source $flow_dir/pdn_cluster.tcl
-check_run power_grid
+flow_step stage_checks power_grid
 
 # Pins on their edges
 foreach row [dict get $plan pins] {

@@ -159,7 +159,7 @@ foreach row [dict get $plan region] {
 }
 
 source $flow_dir/pdn_tile.tcl
-check_run power_grid
+flow_step stage_checks power_grid
 
 # M5 straps along the south arm's inner edge, which the vector memory pins avoid
 set straps_file $out_dir/straps.plan

@@ -86,16 +86,15 @@ scan_stitch 8 16 scan_en $out_dir/scan_chains.txt $sync_paths vertical $ring_flo
 detailed_placement
 
 # The SRAMs stand in their tiles' notches, inside the tiles' boxes, which the
-# placement check counts as overlaps of macros (DPL-9520, then DPL-0033).
-# Those overlaps are accepted where the SRAM lies wholly in its tile's notch;
-# any other finding fails the stage.
-check_run -handled DPL-0033
-utl::teeStringBegin
-catch {check_placement -verbose}
-set placement_log [utl::teeStringEnd]
+# placement check counts as overlaps of macros. Those overlaps are accepted
+# where the SRAM lies wholly in its tile's notch; any other finding fails the
+# stage. The check and the reading of its messages are the layout tool's
+# step (placement_findings in the hooks).
+set placement [flow_step placement_findings]
 set notch [lindex [dict get [read_plan [file dirname $out_dir]/tile/tile.plan] notch] 0]
 set accepted 0
-foreach {line first second} [regexp -all -inline -line {^\s*(\S+) overlaps (\S+)$} $placement_log] {
+foreach pair [dict get $placement overlaps] {
+  lassign $pair first second
   set tile [$block findInst $first]
   set sram [$block findInst $second]
   if {[[$tile getMaster] getName] ne "bcg_tile"} {
@@ -110,16 +109,15 @@ foreach {line first second} [regexp -all -inline -line {^\s*(\S+) overlaps (\S+)
     incr accepted
   }
 }
-set findings [regexp -all -inline {\[WARNING DPL-[0-9]+\][^\n]*} $placement_log]
-set expected "\[WARNING DPL-9520\] Macro and fixed cell overlap check failed ($accepted)."
-if {$accepted == 32 && [llength $findings] == 1 && [lindex $findings 0] eq $expected} {
+set findings [dict get $placement findings]
+if {$accepted == 32 && [llength [dict get $placement overlaps]] == 32 && [llength $findings] == 0} {
   set placement_state pass
   set placement_text "legal but for the 32 SRAMs in their tiles' notches, which the check counts as overlaps"
 } else {
   set placement_state fail
-  set placement_text "check_placement: [join $findings {; }]"
+  set placement_text "placement check: $accepted overlaps in notches of [llength [dict get $placement overlaps]]; [join $findings {; }]"
 }
-check_run -note [list placement_in_notches $placement_state $placement_text] power_grid
+flow_step stage_checks power_grid [list placement_in_notches $placement_state $placement_text]
 
 # Channel utilization: top cells over the rows' area
 set cell_area 0.0

@@ -38,7 +38,7 @@ scan_stitch 16 0 scan_en $chain_file $sync_paths
 
 detailed_placement
 check_placement
-check_run {placement power_grid}
+flow_step stage_checks {placement power_grid}
 
 # Utilization over the L: logic cells, without taps and end caps
 set cell_area 0.0
@@ -83,6 +83,6 @@ close $report
 
 # Abstract for the top: real shapes near the edges, obstructions over the L
 # only, and the notch's pin strips open
-write_abstract_lef -edge_detail 1.2 $out_dir/tile_abstract.lef
+flow_step write_edge_abstract 1.2 $out_dir/tile_abstract.lef
 exec python3 $flow_dir/abstract_l.py --abstract $out_dir/tile_abstract.lef --plan $out_dir/tile.plan \
   --straps $out_dir/straps.plan --out $out_dir/tile.lef

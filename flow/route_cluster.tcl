@@ -91,7 +91,7 @@ set markers [count_markers $out_dir/route_drc.rpt]
 
 fill_rows
 set antennas [check_antennas -report_file $out_dir/route_antennas.rpt]
-check_run {routed route_violations antennas power_grid}
+flow_step stage_checks {routed route_violations antennas power_grid}
 save_stage $out_dir route
 write_verilog $out_dir/route.v
 

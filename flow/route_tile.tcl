@@ -80,7 +80,7 @@ repair_design_all_nets {scan_en test_mode} -slew_margin 10
 # setup under that margin.
 set setup_margin 80.0
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only -max_buffer_percent 50
+flow_step repair_missed_hold $hold_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
@@ -89,7 +89,7 @@ set markers [count_markers $out_dir/route_drc.rpt]
 fill_rows
 check_placement
 set antennas [check_antennas -report_file $out_dir/route_antennas.rpt]
-check_run {placement routed route_violations antennas power_grid}
+flow_step stage_checks {placement routed route_violations antennas power_grid}
 save_stage $out_dir route
 write_verilog $out_dir/route.v
 

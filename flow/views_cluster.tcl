@@ -88,6 +88,6 @@ write_sdc $view_dir/bcg_cluster_func.sdc
 foreach {mode name} {shift SDC_SHIFT capture SDC_CAPTURE} {
   set_mode $mode
   read_sdc $::env($name)
-  write_sdc -mode $mode $view_dir/bcg_cluster_$mode.sdc
+  flow_step write_mode_sdc $mode $view_dir/bcg_cluster_$mode.sdc
 }
 write_abstract_lef $::env(VIEW_LEF)

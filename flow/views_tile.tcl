@@ -86,7 +86,7 @@ foreach {mode name} {shift SDC_SHIFT capture SDC_CAPTURE} {
   if {[info exists ::env($name)]} {
     set_mode $mode
     read_sdc $::env($name)
-    write_sdc -mode $mode $view_dir/bcg_tile_$mode.sdc
+    flow_step write_mode_sdc $mode $view_dir/bcg_tile_$mode.sdc
   }
 }
 # Shapes near the edges go into the abstract as drawn (-bloat_factor 0). Grown
@@ -97,7 +97,7 @@ foreach {mode name} {shift SDC_SHIFT capture SDC_CAPTURE} {
 # touch it in the edge band, read from the routed layout: drawn as
 # obstruction, they stood in the end-of-line keep-out of every top wire that
 # ends on the pin, 4,338 markers in sign-off's routing check (S09).
-write_abstract_lef -bloat_factor 0 -edge_detail 1.2 $view_dir/bcg_tile_abstract.lef
+flow_step write_edge_abstract 1.2 $view_dir/bcg_tile_abstract.lef -bloat_factor 0
 write_def $view_dir/bcg_tile_routed.def
 exec python3 $flow_dir/abstract_l.py --abstract $view_dir/bcg_tile_abstract.lef --plan $out_dir/tile.plan \
   --straps $out_dir/straps.plan --def $view_dir/bcg_tile_routed.def \
