@@ -37,4 +37,4 @@ Four tiles across with 10.368 um vertical channels and two rows with a 10.8 um c
 
 With the stream unit fenced in the 6 um south border, as the plan placed it, the trial route overflowed by about 150,000: its 128-bit beat and queue registers cannot fit a 6 um strip, and their wires crowded the border. The stream unit moved to the central channel above the middle vertical channel, with its ports still at the middle of the south edge, and the ring node to the foot of the middle channel. The overflow fell to 126, and to 590 with the final channel regions; the clock tree and route runs (R08, R09) start from there.
 
-The placer's overlap check compares the tile's bounding box, so all 32 SRAMs in the notches count as overlaps (DPL-0033). The placement stage accepts exactly those 32, and only when each SRAM lies wholly inside its own tile's notch; anything else still fails.
+The placer's overlap check compares the tile's bounding box, so all 32 SRAMs in the notches count as overlaps, and the check then fails (its messages are in ``tools/log_excerpts.rst``). The placement stage accepts exactly those 32, and only when each SRAM lies wholly inside its own tile's notch; anything else still fails.

@@ -1,17 +1,17 @@
 R04: Tile clock tree: gated branches
 ====================================
 
-The first tree (BUFx12 root, BUFx4/8/12, ``-max_skew 20``, clock gates barred
+The first tree (BUFx12 root, BUFx4/8/12, a skew bound of 20 ps, clock gates barred
 from sizing) put a BUFx12 behind each of the 622 ICGx1 gates, since an x1 gate
 could not meet the leaf slew aim of 32.6 ps. Gated registers came out up to
 140 ps late::
 
-    [INFO CTS-0901]  Latency 249.2 - 350.9 ps, skew 101.6 ps
+    latency 249.2 - 350.9 ps, skew 101.6 ps (the tree builder's summary)
     clockgate$_458/GCLK (ICGx1)  88.44 ps, then clkbuf_0__05901_/Y 58.29 ps
     hold func_slow -139.9 ps at g_fifo[1].u_fifo.even_bank[1][15]/D (input port path)
 
 Fix: clock gates may be sized (ICG* left out of the dont-use list) and the
-leaf slew aim is 50 ps (``-max_slew 50``; about 40 ps at TT against the 60 ps
+leaf slew aim is 50 ps (the tree builder's aim; about 40 ps at TT against the 60 ps
 limit). The tree then needs no buffer behind the gates.
 
 ==================  ==============  =============

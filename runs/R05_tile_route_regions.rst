@@ -5,10 +5,9 @@ With the placement's regions kept, the tree's and repair's buffers (which join
 no group) were legalized only outside the regions, into the 3 um strips
 between them, and global routing overflowed by 68 at the arms' junction
 (38.8, 38.8). Without new buffers it was still unroutable: the router's trial
-on the placed database alone foretold it::
-
-    [WARNING GRT-9042] The design will not route. A first detailed routing leaves
-    46192 violations ... The tightest area, (33.1, 37.6) (35.3, 39.9) um, asks for 143%
+on the placed database alone foretold 46,192 violations after a first
+detailed route, the tightest area, (33.1, 37.6) (35.3, 39.9) um, asking for
+143% of its tracks (the message is in ``tools/log_excerpts.rst``).
 
 1,553 nets cross the 39.7 um waist of the west arm at y = 38.88, against
 about 1,900 vertical tracks on M3 and M5. A detailed route of the regioned

@@ -2,7 +2,7 @@ R07: Tile sign-off: port buffers and slew on scan enable
 ========================================================
 
 Outputs drove the top from registers deep in the tile (row_out_data[9]
-424 ps at SS, RSZ-9982), and sign-off wants a buffer at every digital port:
+424 ps at SS, reported by the repair), and sign-off wants a buffer at every digital port:
 the cts stage now puts BUFx2 on inputs and BUFx4 on outputs
 (``buffer_ports``), which also helps the inputs' hold.
 
@@ -14,9 +14,10 @@ electrical::
 
 These are scan enable's buffer tree. Case analysis makes the net constant for
 the layout tool, which then left it after the tree; sign-off times its slew
-all the same. Fix: ``repair_design -case_ports -slew_margin 15`` in the cts
-and route stages, and ``-design_args {-case_ports ...}`` for the repair on
-extracted wires. The final stage now also counts slew violations with the
+all the same. Fix: the repair buffers these nets with their case analysis
+kept (a setting of the layout tool, since R25 the hook
+``repair_constant_nets`` in ``tools/``), with 15 ps of slew margin, in the
+cts and route stages and in the repair on extracted wires. The final stage now also counts slew violations with the
 case analysis on scan_en and test_mode lifted.
 
 ======================  ========  ========

@@ -5,8 +5,8 @@ The route stage stops before detailed routing when global routing leaves any
 overflow. On the 08:04 netlists (tile and cluster), first run::
 
     Total          8677122       1506793           17.37%             6 /  3 / 3353
-    [INFO GRT-9011] Tightest area (215.5, 6.8) (217.7, 9.1) um: 360% of what
-    detailed routing can fill; 6.5% of the die is above 100%.
+    tightest area (215.5, 6.8) (217.7, 9.1) um: 360% of what detailed
+    routing can fill; 6.5% of the die above 100% (the router's summary)
 
 2,128 of the 2,168 congested gcell edges are horizontal, in two places: the
 south border (6.48 um tall) from x = 180 to 330, and x = 200 to 240 from the

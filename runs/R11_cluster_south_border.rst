@@ -5,8 +5,8 @@ The route stage stopped on global-route overflow of 3,353, and 5,596 on the
 last run, with 2,128 of 2,168 congested gcell edges horizontal::
 
     Total          8677179       1584348           18.26%            17 /  4 / 5596
-    [INFO GRT-9011] Tightest area (216.6, 43.3) (218.9, 45.6) um: 551% of what
-    detailed routing can fill; 8.1% of the die is above 100%.
+    tightest area (216.6, 43.3) (218.9, 45.6) um: 551% of what detailed
+    routing can fill; 8.1% of the die above 100% (the router's summary)
 
 Binning the congestion report by place put the overflow in two spots: the
 south border (6.48 um) from x = 180 to 340, and the foot of the middle channel

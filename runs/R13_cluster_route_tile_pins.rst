@@ -2,11 +2,10 @@ R13: Cluster detailed route: markers at the tiles' pins, and SRAM hold at FF
 ============================================================================
 
 With the south border mended, the make run routed globally with no overflow
-(usage 10.93%) and detailed routing ended at 100 markers, 15 of them shorts::
-
-    [WARNING DRT-9910] 100 violations are left after 3 rounds; this layout does not close.
-    [INFO DRT-9984] Why: violations at obstructions, pins or supply wires do not move.
-    [ERROR RCX-0577] 4 faults of the layout; no parasitics are kept.
+(usage 10.93%) and detailed routing ended at 100 markers, 15 of them shorts,
+after 3 rounds; the router named obstructions, pins and supply wires as what
+kept them, and the extraction refused the layout for 4 faults and kept no
+parasitics (the messages are in ``tools/log_excerpts.rst``).
 
 The route stage stopped at the extraction, so final, GDS and views of the
 cluster were not written. The failed database is kept as
@@ -32,10 +31,8 @@ strip 0.05 um past its end pins, so the tile's obstruction beyond stood 0.05 um
 from the last pin, under the 0.072 um spacing to wide metal. With the strips
 opened 0.072 um past the end pins (``abstract_l.py``) a second make run routed
 globally with no overflow again (10.95%), and its first detailed route left
-69 markers, 6 of them shorts; both strip groups were gone::
-
-    [WARNING DRT-9910] 69 violations are left after 5 rounds; this layout does not close.
-    [ERROR RCX-0577] 6 faults of the layout; no parasitics are kept.
+69 markers, 6 of them shorts, after 5 rounds, and the extraction refused
+the layout for 6 faults; both strip groups were gone.
 
 That run stopped at the extraction after the first detailed route, before
 the stage saves its database, so only ``route_drc.rpt`` and the log are left

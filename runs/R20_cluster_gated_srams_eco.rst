@@ -8,10 +8,9 @@ Run 1: the SRAM straps every 2.4 um
 -----------------------------------
 
 Global route overflowed by two tracks, at the read ports of two register
-files::
-
-    [INFO GRT-9038] Overflow: 2 tracks on 2 gcell edges, 2 edges short of tracks.
-    comment: capacity:7 usage:8   bbox = (95.19, 55.86) - (95.76, 56.43)
+files: 2 gcell edges short of one track each, one of them with a
+capacity of 7 and a usage of 8 at (95.19, 55.86) - (95.76, 56.43) (the
+router's message is in ``tools/log_excerpts.rst``).
 
 The last M5 pair of each register file lay over its pin edge, where the read
 data leaves for the tile. The straps now come every 3 um, a number of them
