@@ -1,5 +1,8 @@
 # Cluster block views, one corner a session (flow notes: stage scripts).
 
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/hooks.tcl
+
 foreach name {OUT_DIR VIEW_CORNER VIEW_LIB VIEW_LEF TILE_LIB SDC SDC_SHIFT SDC_CAPTURE} {
   if {![info exists ::env($name)]} {
     error "environment variable $name is not set"

@@ -6,6 +6,7 @@ foreach name {OUT_DIR VIEW_CORNER VIEW_LIB VIEW_LEF SDC} {
   }
 }
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/hooks.tcl
 set out_dir $::env(OUT_DIR)
 set corner $::env(VIEW_CORNER)
 if {$corner ni {SS TT FF}} {
