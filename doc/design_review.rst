@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who reported only faults they could show with a failing case. A second reading of the plan added five cases (R2). Architecture changes made while the specification was written were checked the same way (AC). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+The plan's design review, made before design work from the requirements and the plan alone, lists only faults shown with a failing case. A second reading of the plan added five cases (R2). Architecture changes made while the specification was written were checked the same way (AC). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 
 First review
 ------------
@@ -29,7 +29,7 @@ First review
      - A 50 ps clock lead of the SRAMs at SS shrinks to about 27 ps at FF, so SRAM input hold fails on about 690 inputs a tile.
      - serious
      - Lead at least 60 ps at FF and at most 170 ps at SS; any rest fixed inside the tile on its port paths.
-     - SRAM clock-lead report at SS and FF from the built tree, and the ECO stage's trim on extracted wires (``sram_trim``, ``sram_retrim`` and ``sram_lead`` lines of the ECO and final reports); the flat check's lead over each tile's earliest and latest register and hold at FF on every SRAM pin (own checks of REL2: 64.8 ps at FF to 169.8 ps at SS, met)
+     - SRAM clock-lead report at SS and FF from the built tree, and the ECO stage's trim on extracted wires (``sram_trim``, ``sram_retrim`` and ``sram_lead`` lines of the ECO and final reports); the flat check's lead over each tile's earliest and latest register and hold at FF on every SRAM pin (own checks of REL3: 67.4 ps at FF to 164.0 ps at SS, met with 5 ps or more inside both bounds)
    * - DR-4
      - In shift mode top paths of phase 0 reach tile registers of phases 1 to 3, whose scan flip-flops keep a D hold check; hold fails by up to 1.47 ns at FF.
      - serious

@@ -265,7 +265,7 @@ Clocks, resets and modes
 
 Phase group 0 holds the top, the ring domain in test mode, and tiles 0 and 1; group 1 tiles 2 and 3; group 2 tiles 4 and 5; group 3 tiles 6 and 7. A group's clock is ``clk``, or its scan clock when ``test_mode`` is high, through one ``clock_mux``; the ring domain's clock is ``ring_clk``, or ``scan_clk0`` in test mode. The five muxes stand together at the clock entry and everything after them is built and balanced as one tree in every mode, so capture-mode paths between groups see only the 10 ps that the chip allows between the scan clocks.
 
-The SRAMs stand in the tiles' notches but are clocked by the cluster. Each SRAM port's clock passes a clock gate that its own enable opens, so the macro sees a clock edge only in the cycles that read or write it: the macros' models charge their clock pins' energy on every edge, and the workload enables a port in 6 to 10% of the cycles. The gates of a tile's SRAMs are fed by a trunk of repeaters from a net of the tile's branch, through the channels and borders round the tiles, so that the SRAM clock pins lead the tile's registers within the window of the timing budgets below. The trunks are chosen on placement estimates when the tree is built; on the routed layout the ECO stage measures each tile's lead on extracted wires and, where it lies within 8 ps of the window's edges, changes the trunk's first repeater or moves it one or two buffers up the branch, then measures again on its own new wires and may change the first repeater once more. The tile's tree starts with about 170 ps of delay cells at SS, so that its clock pin is reached that much earlier and a trunk to the notch of a second-row tile, which opens away from the clock spine, still leads.
+The SRAMs stand in the tiles' notches but are clocked by the cluster. Each SRAM port's clock passes a clock gate that its own enable opens, so the macro sees a clock edge only in the cycles that read or write it: the macros' models charge their clock pins' energy on every edge, and the workload enables a port in 6 to 10% of the cycles. The gates of a tile's SRAMs are fed by a trunk of repeaters from a net of the tile's branch, through the channels and borders round the tiles, so that the SRAM clock pins lead the tile's registers within the window of the timing budgets below. The trunks are chosen on placement estimates when the tree is built; on the routed layout the ECO stage measures each tile's lead on extracted wires as the flat check counts it and, where it lies within 6 ps of the window's edges, changes the trunk's first repeater or moves it one or two buffers up the branch, then measures again on its own new wires and may change the first repeater once more. The tile's tree starts with about 170 ps of delay cells at SS, so that its clock pin is reached that much earlier and a trunk to the notch of a second-row tile, which opens away from the clock spine, still leads.
 
 .. list-table::
    :header-rows: 1
@@ -316,11 +316,15 @@ Timing budgets
    * - tile to tile
      - tile register, link stage in the channel, tile register
    * - SRAM ports of the tile
-     - the SRAM clock pins lead the tile's registers by at least 60 ps at FF and at most 170 ps at SS, so the SRAMs' 50 ps hold is met by the clock
+     - the SRAM clock pins lead the tile's registers by at least 60 ps at FF and at most 170 ps at SS, so the SRAMs' 50 ps hold is met by the clock; the layout keeps every tile's lead 5 ps inside both bounds in the flat check
+   * - ``scan_en`` and ``test_mode``
+     - static within each mode (case analysis in every mode's constraints); the tester changes them at least one shift period (5 ns) before the next scan clock edge, and the trees reach their last pin within the delays that the final layouts report (see below)
    * - ring to core
      - request and acknowledge through two-flop synchronisers, held data as a qualified crossing
    * - ``ring_rst_n`` to its synchroniser
      - one core period after the ring's 5 ns outside, counted from the ring clock's mean arrival
+
+Scan enable reaches about 5,300 pins at the top and 6,000 in each tile through a planned tree: a buffer for every 20 pins or fewer, a level of BUFx8 above them and one BUFx12 behind the port's buffer, at each level; the top's tree drives the tiles' ``scan_en`` pins, and each tile's tree starts at its pin. Both are held to the slew limit with their case analysis kept, and no mode times a transition on them. The delay from the cluster's port to the last scan flip-flop is the top's tree to a tile's pin plus the tile's own tree; the final layouts' figures (``scan_en_tree_slow_ps`` in each level's ``final.rpt``) and their sum are in the release record, and the test protocol's one shift period before the next edge covers that sum with the scan flip-flop's setup on SE at SS. ``test_mode`` drives two pins of each of the five clock muxes and the tiles' ``test_mode`` pins, which the tile leaves unread, through the port's buffer and a few repair buffers.
 
 The fused multiply-add has four stages and a latency of four cycles, which the four-cycle slot needs. Its first stage shares the cycle with the tile's operand multiplexers, whose selects are decoded a cycle ahead.
 
