@@ -210,8 +210,9 @@ are the same case.
 Result
 ------
 
-Run 8 (cache build of commit ``94f0c0e``; the release run REL3 rebuilds
-the same commit from a clean checkout), ``make reports-buffers``::
+Run 8 (cache build of commit ``94f0c0e``; the release run REL3 built
+``adc6214``, whose stage scripts call the same commands through the hooks,
+from a clean checkout, and its figures are these), ``make reports-buffers``::
 
     bcg_tile: 4,724 repair and hold buffers (5,733 in REL2)
       rebuffering 1,374, slew and load 6, hold 1,434, port buffers 1,590, planned tree 320

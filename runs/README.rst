@@ -396,6 +396,24 @@ Every run that decided something has a record here. Figures are the flow's own r
      - 0
      - 0 (deck)
      - IR 1.01%, 129 mW
+   * - R25
+     - both
+     - buffer recovery: crosstalk cures off, planned scan enable trees, hold repaired once on extracted wires, leads as the flat check reads them (cache build of 94f0c0e)
+     - +31.1 (top), +80.2 (tile), +31.0 (flat)
+     - 0
+     - +9.0 (top), +7.1 (tile), +5.6 (flat)
+     - 0
+     - 0
+     - top 9,652 repair and hold buffers (23,497), tile 4,724 (5,733); lead 67.4 to 164.0 ps
+   * - REL3
+     - both
+     - release 1.2, one make signoff from a clean checkout
+     - +34.7 (top), +80.5 (tile), +31.0 (flat)
+     - 0
+     - +11.0 (top), +6.9 (tile), +5.6 (flat)
+     - 0
+     - 0 (deck)
+     - 230,044 cells; top 9,652 repair and hold buffers; IR 1.01%, 131.2 mW
 
 Records
 -------
