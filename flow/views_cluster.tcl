@@ -2,8 +2,9 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/hooks.tcl
+source $flow_dir/route_steps.tcl
 
-foreach name {OUT_DIR VIEW_CORNER VIEW_LIB VIEW_LEF TILE_LIB SDC SDC_SHIFT SDC_CAPTURE} {
+foreach name {OUT_DIR VIEW_CORNER VIEW_LIB VIEW_LEF TILE_LIB TILE_LEF SDC SDC_SHIFT SDC_CAPTURE} {
   if {![info exists ::env($name)]} {
     error "environment variable $name is not set"
   }
@@ -77,11 +78,15 @@ foreach {source target} [list $common $model_common $::env(SDC) $model_sdc] {
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
-# Parasitics, then the model from them
+# Parasitics, then the model from them. The wires are extracted as the ECO
+# and final stages extract them (OpenROAD's extractor, extract_wires), so
+# that the views' hold agrees with the hold that the ECO stage repaired: on
+# the layout tool's own extraction, which reads wires longer, the views of
+# release 1.2's first build found 428 ends short of hold by up to 17.6 ps
+# where sign-off and the flat check found hold met (REL3).
+set tile_lef $::env(TILE_LEF)
 set spef $view_dir/bcg_cluster_$corner.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+extract_wires $spef $tile_lef
 report_checks -path_delay min_max -format end -group_path_count 3
 write_timing_model -library_name bcg_cluster_$corner -cell_name bcg_cluster $::env(VIEW_LIB)
 
