@@ -36,6 +36,16 @@ proc flow_step_stage_checks {checks {note {}}} {
   }
 }
 
+# The same checks made at once (-last), on the constraints and parasitics
+# that the session holds now; the run record keeps their result unless cells
+# or wires change later, and constraints read afterwards do not remake them.
+# The views sessions judge so the timing of the model they write: the test
+# modes' constraints that they read at the end only to write them out were
+# otherwise judged instead (REL4).
+proc flow_step_stage_checks_now {checks} {
+  check_run -last $checks
+}
+
 # The placement check, read for the stage to judge. Returns a dict: overlaps,
 # the pairs of instances that the check reads as overlapping, and findings,
 # its other warnings. The check's summary of overlaps (DPL-9520) is taken
