@@ -78,6 +78,16 @@ extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
 report_checks -path_delay min_max -format end -group_path_count 3
+# The session's checks judge the model's own constraints at this corner,
+# now: the test modes' constraints, read below only to be written out, are
+# timed by sign-off at every corner. Judged at the end of the session, the
+# capture mode's output budgets at TT read 346 ends short of hold by up to
+# 18.1 ps in the layout tool's timer, which takes the reference register's
+# clock from the late end of each delay cell's input capacitance, where
+# sign-off's timer reads +73.8 ps on the same port (REL4).
+# Ends that the functional mode leaves untimed (the scan inputs' false
+# paths) are judged in the test modes by the final stage and by sign-off.
+flow_step stage_checks_now {setup hold limits}
 write_timing_model -library_name bcg_tile_$corner -cell_name bcg_tile $::env(VIEW_LIB)
 
 # Netlist, constraints and abstract; the same at every corner
