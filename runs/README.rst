@@ -414,6 +414,15 @@ Every run that decided something has a record here. Figures are the flow's own r
      - 0
      - 0 (deck)
      - 230,044 cells; top 9,652 repair and hold buffers; IR 1.01%, 131.2 mW
+   * - REL4
+     - both
+     - release 1.2, second build (cluster views on OpenROAD's extraction); make handoff failed at the TT views, judged in capture mode
+     - as REL3
+     - 0
+     - as REL3; views at TT in capture: -18.1 on 346 output ports (layout tool's timer), +73.8 on the worst of them in sign-off's timer
+     - 0
+     - 0 (deck)
+     - as REL3 (``signoff.csv`` rewritten unchanged)
 
 Records
 -------

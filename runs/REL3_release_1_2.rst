@@ -154,7 +154,8 @@ and the layout tool's extraction reads wires longer (R25, Extraction), so
 the views' own check no longer agrees. Release 1.2 therefore has no
 checked hand-off folder; the cure (block views on OpenROAD's parasitics, or
 the views' hold check judged on them) was not made in this session. Release
-1.1's hand-off (REL2) is the last that passed its checks.
+1.1's hand-off (REL2) is the last that passed its checks. REL4 took the first cure and
+found a second cause; release 1.2 was built again as REL5.
 
 Current of the cluster's bumps (``build/reports/ir_summary.txt``)::
 
