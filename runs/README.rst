@@ -423,6 +423,15 @@ Every run that decided something has a record here. Figures are the flow's own r
      - 0
      - 0 (deck)
      - as REL3 (``signoff.csv`` rewritten unchanged)
+   * - REL5
+     - both
+     - release 1.2 at 8814170: one make signoff from a clean checkout, make handoff and make reports in the same build
+     - +34.7 (top), +80.5 (tile), +31.0 (flat)
+     - 0
+     - +11.0 (top), +6.9 (tile), +5.6 (flat)
+     - 0
+     - 0 (deck)
+     - layouts equal to REL3's (same final DEFs as REL4); hand-off passed, 27 files
 
 Records
 -------
