@@ -19,12 +19,14 @@ reports-buffers:
 	tail -n 1 $(REPORTS)/buffers.txt
 
 # Power at TT of the workload and shift runs, split into each level's own
-# cells, the tiles and the SRAMs
+# cells, the tiles and the SRAMs, each run with its configuration's settings
 reports-power:
 	mkdir -p $(REPORTS)
 	$(PYTHON) scripts/power_split.py --out $(REPORTS)/power_split.txt \
-	  tile=$(BUILD)/signoff/tile tile-shift=$(BUILD)/signoff/tile-shift \
-	  cluster=$(BUILD)/signoff/cluster cluster-shift=$(BUILD)/signoff/cluster-shift
+	  tile=$(BUILD)/signoff/tile,signoff/tile.toml \
+	  tile-shift=$(BUILD)/signoff/tile-shift,signoff/tile.toml,variant=shift \
+	  cluster=$(BUILD)/signoff/cluster,signoff/cluster.toml \
+	  cluster-shift=$(BUILD)/signoff/cluster-shift,signoff/cluster.toml,variant=shift
 
 reports-ir:
 	$(PYTHON) scripts/ir_report.py --tile-dir $(BUILD)/tile --cluster-dir $(BUILD)/cluster \
