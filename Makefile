@@ -259,8 +259,13 @@ signoff-cluster: final-cluster signoff-tile $(TILE_VIEW_FILES)
 signoff-tile-shift: signoff-tile
 	$(call run_step,signoff-tile-shift,$(SIGNOFF_RUN) signoff/tile.toml -D variant=shift --only power$(comma)ir --out $(BUILD)/signoff/tile-shift)
 
-signoff-cluster-shift: signoff-cluster
-	$(call run_step,signoff-cluster-shift,$(SIGNOFF_RUN) signoff/cluster.toml -D variant=shift --only power$(comma)ir --out $(BUILD)/signoff/cluster-shift)
+# Each tile copy counts with the tile's shift power. Sign-off counts a copy at
+# zero when the tile's report key names a --only run, so the figure goes in
+# as power.macro_mw, in a configuration that includes the cluster's.
+CLUSTER_SHIFT_CONFIG := $(BUILD)/signoff/cluster-shift.toml
+signoff-cluster-shift: signoff-cluster signoff-tile-shift
+	$(call run_step,cluster-shift-config,$(PYTHON) scripts/block_power.py --run $(BUILD)/signoff/tile-shift --macro bcg_tile --include signoff/cluster.toml --out $(CLUSTER_SHIFT_CONFIG))
+	$(call run_step,signoff-cluster-shift,$(SIGNOFF_RUN) $(CLUSTER_SHIFT_CONFIG) -D variant=shift --only power$(comma)ir --out $(BUILD)/signoff/cluster-shift)
 
 # The project's own checks of what sign-off does not measure, each run
 # whatever the one before gave

@@ -26,7 +26,7 @@ reports-power:
 	  tile=$(BUILD)/signoff/tile,signoff/tile.toml \
 	  tile-shift=$(BUILD)/signoff/tile-shift,signoff/tile.toml,variant=shift \
 	  cluster=$(BUILD)/signoff/cluster,signoff/cluster.toml \
-	  cluster-shift=$(BUILD)/signoff/cluster-shift,signoff/cluster.toml,variant=shift
+	  cluster-shift=$(BUILD)/signoff/cluster-shift,$(CLUSTER_SHIFT_CONFIG),variant=shift
 
 reports-ir:
 	$(PYTHON) scripts/ir_report.py --tile-dir $(BUILD)/tile --cluster-dir $(BUILD)/cluster \

@@ -40,7 +40,11 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# The tile, hardened by its own flow; its views are written one corner a session
+# The tile, hardened by its own flow; its views are written one corner a session.
+# Each copy counts with the power of the tile's own run. The shift variant
+# gets the tile's shift power as power.macro_mw.bcg_tile, from a configuration
+# that make writes (signoff-cluster-shift), because a report key that names
+# the tile's --only run counts every copy at zero.
 [[macro]]
 name = "bcg_tile"
 lef = "$tile_views/bcg_tile.lef"
