@@ -96,13 +96,16 @@ detailed_placement
 
 # Clock tree. A clock slew limit of 50 ps at SS (the tree aims at 38) keeps
 # the registers under the 60 ps limit at TT, and lets the clock gates drive
-# their registers alone.
+# their registers alone. Sink clusters are sized for a BUFx12: left to
+# choose, the tree builder gave some clusters of 5 to 16 pins a BUFx4 each,
+# and built 227 buffers on release 1.2's placement where this builds 145 (R31).
 foreach {mode sdc} $::modes {
   set_mode $mode
   set_max_transition -clock_path 50 [all_clocks]
 }
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_L
 detailed_placement
 
 # Clock root delay. The SRAMs stand in the tile's notch but belong to the
