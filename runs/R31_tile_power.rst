@@ -165,8 +165,7 @@ register latency at FF, mean (spread)    204.4 ps (14.9)         202.4 ps (11.0)
 setup at SS after the tree stage         +30.4 ps                +67.8 ps                +40.8 ps
 setup at SS, sign-off                    +80.5 ps                +80.9 ps                +67.6 ps (REL2)
 hold at FF, sign-off, func / shift       +7.5 / +6.9 ps          +8.0 / +8.0 ps          +6.1 ps (REL2)
-clock skew / port skew / clock slew,     20.9 / 12.4 ps /        17.2 / 10.6 ps /
-sign-off                                 29.6 ps                 28.0 ps
+clock skew, port skew, slew (sign-off)   20.9 / 12.4 / 29.6 ps   17.2 / 10.6 / 28.0 ps
 repair and hold buffers                  4,724                   4,604                   5,733
 hold cells                               1,434                   1,367                   1,764
 power at TT, workload                    6.746 mW                6.640 mW                6.499 mW
