@@ -180,7 +180,7 @@ release 1.2. By class against release 1.2: the tree -0.118 mW (82 cells
 fewer), repair buffers -0.017, hold cells -0.001, the clock gates +0.021
 (the tree stage's repair swapped 519 of them to SLVT, 40 more) and the
 flip-flops +0.007. Of the 0.247 mW rise over release 1.1, 0.141 mW remains,
-most of it the SLVT clock gates. With a cluster limit of 32 pins the first
+most of it, by the split above, the SLVT clock gates. With a cluster limit of 32 pins the first
 trial drew 6.595 mW (154 tree buffers, 474 SLVT clock gates), but that
 limit does not hold on other placements (above).
 
@@ -204,8 +204,8 @@ What went unchecked
   arithmetic on ``clock_latency.txt``.
 - Of sign-off only the timing and power checks ran on the trial; the
   routing, DRC, LVS, IR drop and shift-power runs did not.
-- The route stage's setup margin is being changed elsewhere; the tree was
-  judged at the tree stage and after routing with today's 80 ps.
+- The route stage's setup margin of 80 ps may change; the tree was judged
+  at the tree stage and after routing with that margin.
 - Why the tree stage's setup repair swaps 479 clock gates to SLVT (519 in
   the trial) was not traced; they draw 0.08 mW more than in release 1.1.
 - The switching part of the tree's rise is not split between wire and the
