@@ -7,6 +7,7 @@ foreach name {OUT_DIR VIEW_CORNER VIEW_LIB VIEW_LEF SDC} {
 }
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/hooks.tcl
+source $flow_dir/route_steps.tcl
 set out_dir $::env(OUT_DIR)
 set corner $::env(VIEW_CORNER)
 if {$corner ni {SS TT FF}} {
@@ -71,12 +72,13 @@ copy_without_drivers $::env(SDC) $model_sdc [list $common $view_dir/model_common
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
-# Parasitics, then the model from them
-set rules $platform_dir/rcx_patterns.rules
+# Parasitics, then the model from them. The wires are extracted as the
+# route and final stages extract them (OpenROAD's extractor, extract_wires):
+# the layout tool's own extraction read the SRAM clock leads 7 to 15 ps
+# longer and setup 4 ps worse on the same layout (R25), and the cluster's
+# stages read the tile through this model.
 set spef $view_dir/bcg_tile_$corner.spef
-extract_parasitics -ext_model_file $rules
-write_spef $spef
-read_spef $spef
+extract_wires $spef
 report_checks -path_delay min_max -format end -group_path_count 3
 # The session's checks judge the model's own constraints at this corner,
 # now: the test modes' constraints, read below only to be written out, are
