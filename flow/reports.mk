@@ -5,8 +5,8 @@
 REPORTS := $(BUILD)/reports
 REPORT_THREADS := $(if $(filter 1 2 3 4,$(THREADS)),$(THREADS),4)
 
-.PHONY: reports reports-ir reports-hold reports-buffers reports-power
-reports: reports-ir reports-hold reports-buffers reports-power
+.PHONY: reports reports-ir reports-hold reports-buffers reports-power reports-tile-model
+reports: reports-ir reports-hold reports-buffers reports-power reports-tile-model
 
 # Every buffer of both levels by the repair that named it and the net it
 # serves, from the final layouts
@@ -45,3 +45,32 @@ reports-hold:
 	$(PYTHON) scripts/hold_report.py --sessions $(REPORTS)/hold --tile-dir $(BUILD)/tile \
 	  --cluster-dir $(BUILD)/cluster --tile-views $(TILE_VIEWS) \
 	  --tile-run $(BUILD)/signoff/tile --cluster-run $(BUILD)/signoff/cluster --out $(REPORTS)
+
+# The tile's timing model against the flat check at the tile's pins: for each
+# mode and corner one session through the model and one flat, on sign-off's
+# netlists and parasitics, then the table by port group. A group that lies
+# outside the limit is listed here with its cause.
+TILE_MODEL_SESSIONS := func-slow func-fast capture-fast
+TILE_MODEL_LIMIT_PS := 5
+TILE_MODEL_LISTED :=
+TILE_MODEL_ENVIRONMENT = PINS_TILE_NETLIST=$(BUILD)/signoff/tile/layout/final.v \
+  PINS_CLUSTER_NETLIST=$(BUILD)/signoff/cluster/layout/final.v \
+  PINS_TILE_SPEF=$(BUILD)/signoff/tile/parasitics/{CORNER}.spef \
+  PINS_CLUSTER_SPEF=$(BUILD)/signoff/cluster/parasitics/{CORNER}.spef \
+  PINS_TILE_VIEW=$(TILE_VIEWS)/bcg_tile_{CORNER}.lib
+
+reports-tile-model:
+	mkdir -p $(REPORTS)/tile_model
+	@for session in $(TILE_MODEL_SESSIONS); do \
+	  for level in model flat; do \
+	    log=$(REPORTS)/tile_model/$$level-$$session.log; \
+	    status=0; $(TILE_MODEL_ENVIRONMENT) PINS_LEVEL=$$level PINS_MODE=$${session%-*} PINS_CORNER=$${session#*-} \
+	      PINS_OUT=$(REPORTS)/tile_model/$$level-$$session.tsv $(PNR_RUN) scripts/tile_pin_slacks.tcl > $$log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q '^tile_pin_slacks: PASS' $$log; then \
+	      tail -n 20 $$log; echo "make: the $$level session $$session failed (exit $$status), see $$log" >&2; exit 1; fi; \
+	    grep '^tile_pin_slacks: ' $$log; \
+	  done; \
+	done
+	$(PYTHON) scripts/tile_model_vs_flat.py --limit-ps $(TILE_MODEL_LIMIT_PS) $(TILE_MODEL_LISTED) \
+	  $(foreach session,$(TILE_MODEL_SESSIONS),--pair $(REPORTS)/tile_model/model-$(session).tsv $(REPORTS)/tile_model/flat-$(session).tsv) \
+	  --out $(REPORTS)/tile_model_vs_flat.txt
