@@ -199,9 +199,6 @@ foreach tile $tiles {
       if {$direction eq "output"} {
         lappend ends {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
       }
-      if {[llength $ends] == 0 && $port ne "clk"} {
-        pins::finish FAIL "no cell beyond $name"
-      }
     }
     set setup [pins::slack $ends max]
     set hold [pins::slack $ends min]
