@@ -141,9 +141,9 @@ proc upsize_hold_cells {margin setup_margin} {
 # route stage had put in 7,288 hold cells, and their delay then cost setup (a
 # ring crossing missed its bound by 12 ps behind four of them, R20). HOLD_MARGIN
 # is kept in hand against the wires of the incremental route below and the
-# tile's timing model, which read the tiles' outputs up to 4.2 ps later at FF
-# than the flat check does (7.9 against 3.7 ps in capture mode, R25).
-set hold_margin 11.0
+# tile's timing model, whose hold at FF lies within 1.1 ps of the flat check's
+# at every tile pin (R27; the flow notes derive the margin).
+set hold_margin 9.0
 # Setup is repaired with SETUP_MARGIN in hand beyond the +30 ps that sign-off
 # is to keep, for the hold cells and the reroute that follow: with 3 ps, the
 # worst output path read +3.7 ps here and -6.1 ps after them (R25).
