@@ -97,6 +97,7 @@ model less flat, hold at FF, every pin         -3.8 to +9.9         -0.5 to +1.1
 model less flat, setup at SS, every pin        -24.5 to +8.1        -3.1 to +1.3
 ECO hold margin                                11 ps                9 ps
 ECO hold cells                                 3,968                3,918
+top repair and hold buffers (rebuffering)      9,652 (3,365)        9,817 (3,613)
 cluster final stage, setup at SS (func)        +31.1                +32.9
 cluster final stage, hold at FF (func/shift/   +9.9 / +9.0 / +9.0   +3.2 / +3.2 / +3.2
 capture)
@@ -112,6 +113,12 @@ SRAM lead, greatest at SS                      164.0 (tile 4)       167.0 (tile 
     flat_timing: PASS, func at slow (8 tiles, 32 SRAMs): setup 32.9 ps, hold 21.3 ps, greatest SRAM clock lead 167.0 ps
     flat_timing: PASS, func at fast (8 tiles, 32 SRAMs): setup 219.4 ps, hold 3.2 ps, SRAM hold 39.2 ps, least SRAM clock lead 66.5 ps
     flat_timing: PASS, 6 sessions (modes func shift capture at the slow and fast corners) met
+
+Buffer counts are ``make reports-buffers`` on the final DEFs; the tile's
+4,724 are unchanged, since its layout is. The top's rebuffering grew by 248
+cells on a placement that differs from the release's, and was not traced
+further. Scan enable's tree at the top reads 845.9 ps at SS (763.4 ps
+before), within the 5 ns that the test protocol gives.
 
 Every check passes, but two release aims are missed by the trial's layout,
 neither on a path through the tile's model.
