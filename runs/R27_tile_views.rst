@@ -42,8 +42,8 @@ Model against flat
 ------------------
 
 On release 1.2's layouts (REL5 build, sign-off's netlists and parasitics),
-first with release 1.2's views and then with the views of this change
-(``build/compare`` of the trial build), model less flat, pin by pin, in ps:
+first with release 1.2's views and then with the views of this change,
+model less flat, pin by pin, in ps:
 
 =========================  ==========================  ==========================
 session                    views of release 1.2        views on OpenROAD's wires
@@ -63,7 +63,7 @@ the halo outputs) and its setup up to 24.5 ps less at SS. The clock tree
 path tables moved by 3.5 ps at SS (354.2 to 350.7 ps at the least clock
 slew) and 0.8 to 1.8 ps at FF. The tile's own session with the views agrees
 with its final stage now (setup +80.2 ps at SS, against +66.0 ps before).
-A few lines of ``build/compare/trial.txt``::
+A few lines of the comparison on the trial's layout (below)::
 
     mode     corner  check  group         pins   model worst  flat worst  diff least  diff most  diff median
     func     FF      hold   row_out out     264         23.9        23.9        -0.5       +0.0         -0.1
@@ -130,9 +130,10 @@ and its hold repair ended with +9.1 ps as the worst end anywhere. The ECO's
 SRAM trim had moved tile 0's trunk head off ``clknet_5_0_0``, and the
 reroute of that clock net took the wire to ``clkbuf_6_0_0`` from 7.7 to
 13.0 ps, so the capture clock came 6.0 ps later and the end lost 7.6 ps.
-The hold repair had timed that net on the extraction made before the trim. With
-the old margin the repair would have padded the end from 10.8 to 11 ps and
-the same shift would have left about 3.4 ps, so the margin is not the cause.
+The hold repair had timed that net on the extraction made before the trim.
+With the old margin the repair would have padded the end from 10.8 to 11 ps
+and the same shift would have left about 3.4 ps, so the margin is not the
+cause.
 
 The greatest SS lead, 167.0 ps at tile 1 (3 ps inside the 170 ps bound,
 against the aim of 5), follows the ECO's second trim, which changed tile
