@@ -152,8 +152,13 @@ What went unchecked
   build/missing/signoff/cluster/layout/final.v does not exist``). The
   figures above come from the same two scripts run session by session.
 - The comparison covers functional mode at SS and FF and capture mode at FF,
-  in the layout tool's timer. Shift mode, TT and sign-off's timer, which
-  loads cell inputs differently (REL4), were not compared.
+  in the layout tool's timer. Shift mode and TT were not compared. In the
+  open timer that sign-off runs, a session through the model (func at FF,
+  release 1.2's layout) read 665 of 12,584 pin holds more than 5 ps from the
+  layout tool's reading (-26.3 to +59.8 ps, median 0.0, on the chain,
+  unload and status outputs), which points at the two timers' clock
+  arrivals (REL4) rather than at the model. A flat session in that timer
+  was not run, so the model's error there is not measured.
 - ``scripts/tile_pin_slacks.tcl`` was tried in the open timer on the flat
   check's test design only at the flat level. Its model level has no test
   case, since the project has no small tile timing model.
