@@ -56,10 +56,28 @@ proc scan_swap {scan_enable} {
   }
 
   # Clock gates must pass the clock while shifting, so their test enable
-  # moves from the synthesized tie to the scan enable
+  # moves from the synthesized tie to the scan enable. A gate that clocks
+  # only macros (the SRAM clock gates) keeps its tie: no scan flip-flop sits
+  # behind it, and the SRAMs must see no clock edge during shift (R32).
   set ties [dict create]
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set gated_loads 0
+    set macro_loads 0
+    if {$gated_net ne "NULL"} {
+      foreach iterm [$gated_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          incr gated_loads
+          if {[[[$iterm getInst] getMaster] isBlock]} {
+            incr macro_loads
+          }
+        }
+      }
+    }
+    if {$gated_loads > 0 && $macro_loads == $gated_loads} {
       continue
     }
     set test_enable [$inst findITerm SE]
