@@ -22,11 +22,11 @@ sign-off's ``timing/MODE/CORNER/sta.tsv`` of the same release to the tenth
 of a picosecond, in func and capture at SS, TT and FF. Power figures are
 sign-off's, from the same release.
 
-The sessions ran on 2 threads each, two at a time: func, shift and capture
-at SS, TT and FF, and capture at SS and FF with ``scan_en`` or
-``test_mode`` freed (below). Their sequential libraries are run-time copies
-of the kit's, made outside the repository, without the condition on the
-clock gates' falling output arc, as sign-off reads them::
+The sessions ran on one or two threads each, four threads at most in all:
+func, shift and capture at SS, TT and FF, and capture at SS and FF with
+``scan_en`` or ``test_mode`` freed (below). Their sequential libraries are
+run-time copies of the kit's, made outside the repository, without the
+condition on the clock gates' falling output arc, as sign-off reads them::
 
     awk '{ if ($0 ~ /when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /combinational_fall;/) print ""; else print; previous = $0 }' KIT.lib > LIBS/KIT.lib
 
