@@ -370,9 +370,9 @@ Summary
 Not checked
 -----------
 
-- Flat timing. A flat session (both levels' netlists, each tile with its
-  own parasitics) waited 30 minutes for the shared lock on heavy jobs and
-  was stopped unrun; the tile's side of every enable path rests on the tile's SS,
+- Flat timing. Flat sessions (both levels' netlists, each tile with its
+  own parasitics, func at FF and SS) waited 30 and then 38 minutes in the
+  queue for heavy jobs and were stopped unrun; the tile's side of every enable path rests on the tile's SS,
   TT and FF timing views, as sign-off's does.
 - The tiles' scan flip-flops under a change of ``scan_en``, which the
   tile's timing view does not carry; at the top only each clock group's
