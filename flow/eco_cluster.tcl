@@ -255,6 +255,39 @@ if {[llength $retrimmed] > 0} {
   extract_wires $out_dir/eco.spef $tile_lef
   read_modes_again
 }
+# Hold once more where the second trim's reroute took an end under the
+# aim of 5 ps and 2 ps for this last route: a trunk head that the trim moved
+# left its old clock net on a longer wire, and a register pair beside it lost
+# 7.6 ps of hold (R27). Only the ends that miss are padded.
+set final_hold_margin 7.0
+set worst_hold 1e9
+foreach line [scene_slacks] {
+  if {[regexp {^hold_\S+_ps (\S+)$} $line -> value] && [string is double -strict $value]} {
+    set worst_hold [expr {min($worst_hold, $value)}]
+  }
+}
+if {$worst_hold < $final_hold_margin} {
+  puts "eco: hold $worst_hold ps after the trims, under $final_hold_margin: repaired again"
+  set cells_before [cell_states]
+  set pins_before [net_pins]
+  remove_fillers
+  global_route -start_incremental
+  flow_step repair_missed_hold $final_hold_margin $setup_margin
+  upsize_hold_cells $final_hold_margin $setup_margin
+  detailed_placement
+  lassign [unroute_changed $cells_before $pins_before] retouched rererouted
+  lappend touched_cells {*}$retouched
+  incr rerouted $rererouted
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+  set markers [count_markers $out_dir/eco_drc.rpt]
+  fill_rows
+  set antennas [check_antennas -report_file $out_dir/eco_antennas.rpt]
+  flow_step stage_checks {routed route_violations antennas power_grid}
+  save_stage $out_dir eco
+  extract_wires $out_dir/eco.spef $tile_lef
+  read_modes_again
+}
 foreach line $retrim_lines {
   lappend trim_lines [string map {sram_trim sram_retrim} $line]
 }
