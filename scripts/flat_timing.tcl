@@ -2,7 +2,8 @@
 #
 # Times the cluster flat, with every tile instance's own parasitics, in one
 # mode at one corner, from the project's root, and exits 1 on a miss. It
-# reports the worst setup and hold slack; at the fast corner the worst hold
+# reports the worst setup and hold slack, and at the slow corner the worst
+# setup within each tile; at the fast corner the worst hold
 # slack at the SRAMs' pins and the least lead of each tile's SRAM clocks over
 # the tile's registers (at least 60 ps), and at the slow corner the greatest
 # lead (at most 170 ps). The lead is the latest clock arrival at each register
@@ -19,6 +20,8 @@
 #   FLAT_SRAM_TILE        regular expression whose group gives an SRAM's tile
 #                         from its instance name: u_(?:coef|vec)(\d)
 #   PLATFORM_DIR          $FLOW_HOME/platforms/asap7
+#   FLAT_TIMER_SETTINGS   Tcl commands of the timer, run once the design is
+#                         linked (none)
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -73,16 +76,21 @@ if {[info exists ::env(FLOW_HOME)]} {
   set platform_dir [setting PLATFORM_DIR ""]
 }
 
-# Libraries of the corner; the SRAMs have a typical view only
+# Libraries of the corner, one file for each group and flavour: the SS file,
+# or its FF twin, as the stages and sign-off read them. The kit holds two
+# dated FF files of the RVT simple cells, and a glob for FF read both.
 set libraries {}
 foreach flavour {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend libraries {*}[glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner_name}_nldm_2*.lib*]
+    set found [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*]
+    if {[llength $found] != 1} {
+      finish FAIL "[llength $found] SS libraries of the $flavour $group cells under $platform_dir, not one"
+    }
+    set twin [string map [list _SS_ _${corner_name}_] [file tail [lindex $found 0]]]
+    lappend libraries [need_file [file dirname [lindex $found 0]]/$twin]
   }
 }
-if {[llength $libraries] < 15} {
-  finish FAIL "only [llength $libraries] cell libraries found for $corner_name under $platform_dir"
-}
+# The SRAMs have a typical view only
 foreach macro {fakeram7_64x256 fakeregfile_64x64} {
   lappend libraries [need_file $platform_dir/lib/NLDM/$macro.lib]
 }
@@ -94,6 +102,13 @@ foreach library $libraries {
 guarded read_verilog $tile_netlist
 guarded read_verilog $cluster_netlist
 guarded link_design $top
+
+# Settings of the timer that runs this script (tools/flat_timing.sh gives
+# those of the layout tool)
+set timer_settings [setting FLAT_TIMER_SETTINGS ""]
+if {$timer_settings ne ""} {
+  guarded eval $timer_settings
+}
 
 # (the test modes' constraints use a variable named tiles of their own)
 set tile_cells [get_cells -filter "ref_name == $tile" *]
@@ -236,6 +251,20 @@ puts [format "FLAT %s %s setup_ps %.3f" $mode $corner $setup]
 puts [format "FLAT %s %s hold_ps %.3f" $mode $corner $hold]
 if {$setup < 0} {
   lappend failures "setup"
+}
+
+# Worst setup within each tile, to set beside the tile's own session
+if {$corner eq "slow"} {
+  foreach instance $tile_cells {
+    set name [get_full_name $instance]
+    set cells [get_cells $name/*]
+    set path [lindex [find_timing_paths -path_delay max -from $cells -to $cells -group_path_count 1] 0]
+    if {$path eq ""} {
+      finish FAIL "no timed path within $name"
+    }
+    puts [format "FLAT %s %s tile_setup_ps %s %.3f %s %s" $mode $corner $name [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 }
 if {$hold < 0} {
   lappend failures "hold"
