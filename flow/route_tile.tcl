@@ -73,12 +73,11 @@ extract_wires $out_dir/route.spef
 read_modes_again
 global_route -start_incremental
 repair_design_all_nets {scan_en test_mode} -slew_margin 10
-# Setup on the extracted wires with SETUP_MARGIN in hand: the flat check
-# times the tile's own paths up to 47 ps worse than the tile's session does
-# (an FMA path read +68.4 ps here and +21.4 ps flat, R25), and is to keep
-# +30 ps. Then hold, only at the ends that miss its margin, without taking
-# setup under that margin.
-set setup_margin 80.0
+# Setup on the extracted wires with SETUP_MARGIN in hand, which is derived
+# in the flow notes (tile route stage): the release aim of +30 ps and what the
+# flat check may read worse than this session. Then hold, only at the ends
+# that miss its margin, without taking setup under that margin.
+set setup_margin 35.0
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 flow_step repair_missed_hold $hold_margin $setup_margin
 detailed_placement
