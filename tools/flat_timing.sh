@@ -6,6 +6,13 @@ set -u
 
 cd "$(dirname "$0")/.."
 
+# The layout tool times the inputs of a gate that one signal reaches by two
+# ways as switching together (set_joint_inputs), which sign-off's timer does
+# not. In the flat session that read some of the tiles' FMA paths up to 50 ps
+# slower than the tile's own session and sign-off's timer (R26), so it is off.
+FLAT_TIMER_SETTINGS=${FLAT_TIMER_SETTINGS-set_joint_inputs 0}
+export FLAT_TIMER_SETTINGS
+
 log_dir=${FLAT_LOG_DIR:-build/flat_timing}
 mkdir -p "$log_dir"
 modes=${*:-func shift capture}
