@@ -37,16 +37,21 @@ full_clock_expanded -fields {slew cap input_pins fanout}``), then part::
     _25680_   B->Y   1.494    38.4   21.5        38.4   28.7
     _25682_   B->Y   1.520    18.7   30.8        19.9   41.3
 
-Each of these gates has a second input that the same signal reaches by
-another way (``_10868_``, the output of ``_25449_``, drives ``_25668_/B2``,
-``_25670_/A2`` and ``_25682_/A1``), and the layout tool times such inputs
+The slowed gates are reconvergent: ``_10868_`` (the output of
+``_25449_``) reaches ``_25670_`` directly on A2 and through ``_25668_`` on B,
+and ``_25682_`` directly on A1 and through the chain on B, and ``net982``
+reaches ``_25680_`` directly and through ``_25678_`` (the other inputs of
+``_25668_`` and ``_25678_`` were not traced). The layout tool times the
+inputs of a gate that one signal reaches by two ways
 as switching together (its default), which sign-off's timer does not. In
 the tile's own session that timing costs 0.4 ps (+80.2 ps worst with it,
 +80.6 ps without; tile 4's path +97.2 and +97.6 ps). Why the tool finds
 the inputs together in some instances of the flat session and not in the
 tile's own was not traced; a tile session given tile 4's flat clock
 arrival window at its clock pin (source latency, early and late) did not
-reproduce it.
+reproduce it. The cause rests on these readings and on the tool's own
+account of the setting: the flat run with joint inputs off, which would
+settle it, did not run (below).
 
 Candidates ruled out
 --------------------
