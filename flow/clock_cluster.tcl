@@ -368,21 +368,45 @@ proc branch_mean {lines name corner} {
   error "no latency of branch $name at $corner"
 }
 
-# Delay cells at the roots of the branches until each one's mean latency at
-# SS is within 10 ps of the latest one's. Each step takes the largest cell
-# that does not pass it.
+# The branches of the top's registers (group0, which also holds tiles 0 and
+# 1, and the ring) get delay cells at their roots until each one's mean
+# latency at SS is within 10 ps of the latest branch's. Each step takes the
+# largest cell that does not pass it.
+#
+# The branches that hold only tiles are then padded to group0 at SS and FF
+# at once. A tile's registers sit behind its own tree and its two HB4xp67,
+# whose delay shrinks more from SS to FF than the top's tree does, and
+# delay cells at the branch root shrink more again: with them, tiles 6 and 7
+# reached FF some 28 ps before the top's registers (R25, R30). Each step
+# tries the cells below at the root and keeps the one that leaves the least
+# of the larger gap, SS or FF; buffers win where the tiles need less shrink.
+set ::branch_trial_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 proc balance_branches {muxes tile_latency} {
+  set tile_branches [dict create]
+  set register_branches [dict create]
+  dict for {name mux} $muxes {
+    set kinds [lsort -unique [dict values [clock_sinks $mux]]]
+    if {"register" ni $kinds} {
+      dict set tile_branches $name $mux
+    } else {
+      dict set register_branches $name $mux
+    }
+  }
+  if {![dict exists $register_branches group0]} {
+    error "group0 holds no register of the top"
+  }
+
+  # The top's registers, at SS
   set steps {HB4xp67_ASAP7_75t_L 55 HB3xp67_ASAP7_75t_L 40 HB2xp67_ASAP7_75t_L 28 BUFx2_ASAP7_75t_L 18}
+  set balanced 0
   for {set round 0} {$round < 40} {incr round} {
     set lines [branch_latencies $muxes $tile_latency]
-    set means [dict create]
-    foreach name [dict keys $muxes] {
-      dict set means $name [branch_mean $lines $name slow]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set latest [tcl::mathfunc::max {*}[lmap name [dict keys $muxes] {branch_mean $lines $name slow}]]
     set padded 0
-    dict for {name mean} $means {
-      set gap [expr {$latest - $mean}]
+    dict for {name mux} $register_branches {
+      set gap [expr {$latest - [branch_mean $lines $name slow]}]
       if {$gap < 10} {
         continue
       }
@@ -396,20 +420,71 @@ proc balance_branches {muxes tile_latency} {
       if {$chosen eq ""} {
         continue
       }
-      set mux [dict get $muxes $name]
-      set net [get_nets -of_objects [get_pins $mux/Y]]
-      lassign [[[ord::get_db_block] findInst $mux] getLocation] x y
       puts [format "branch %s: %.1f ps ahead at SS, %s at its root" $name $gap $chosen]
-      insert_buffer -buffer_cell $chosen -net $net -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay \
-        -location [list [to_microns $x] [to_microns $y]]
+      pad_branch_root $name $mux $chosen
       incr padded
     }
     if {$padded == 0} {
-      return
+      set balanced 1
+      break
     }
     estimate_parasitics -placement
   }
-  error "the clock branches did not come within 10 ps of each other"
+  if {!$balanced} {
+    error "the top's clock branches did not come within 10 ps of each other"
+  }
+
+  # The tiles' branches, at SS and FF against group0
+  dict for {name mux} $tile_branches {
+    for {set round 0} {$round < 40} {incr round} {
+      set lines [branch_latencies $muxes $tile_latency]
+      set gaps [lmap corner {slow fast} {
+        expr {[branch_mean $lines group0 $corner] - [branch_mean $lines $name $corner]}
+      }]
+      set now [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+      if {[lindex $gaps 0] < 5} {
+        break
+      }
+      # One cell at the root, tried in each size and kind
+      set trial [pad_branch_root $name $mux [lindex $::branch_trial_cells 0]]
+      set best ""
+      foreach cell $::branch_trial_cells {
+        replace_cell [get_cells $trial] $cell
+        estimate_parasitics -placement
+        set trial_lines [branch_latencies [dict create $name $mux] $tile_latency]
+        set left [lmap corner {slow fast} gap $gaps {
+          expr {$gap - ([branch_mean $trial_lines $name $corner] - [branch_mean $lines $name $corner])}
+        }]
+        set cost [tcl::mathfunc::max {*}[lmap gap $left {expr {abs($gap)}}]]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $cell {*}$left]
+        }
+      }
+      lassign $best cost cell left_slow left_fast
+      if {$cost > $now - 0.5} {
+        remove_buffers $trial
+        if {[[ord::get_db_block] findInst $trial] ne "NULL"} {
+          error "$trial stays at the root of branch $name after remove_buffers"
+        }
+        estimate_parasitics -placement
+        break
+      }
+      replace_cell [get_cells $trial] $cell
+      puts [format "branch %s: %.1f ps ahead at SS and %.1f at FF, %s at its root leaves %.1f and %.1f" \
+        $name {*}$gaps $cell $left_slow $left_fast]
+      estimate_parasitics -placement
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# A cell between a clock mux and its branch, beside the mux; returns its name
+proc pad_branch_root {name mux cell} {
+  set net [get_nets -of_objects [get_pins $mux/Y]]
+  lassign [[[ord::get_db_block] findInst $mux] getLocation] x y
+  set inst [insert_buffer -buffer_cell $cell -net $net -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay \
+    -location [list [to_microns $x] [to_microns $y]]]
+  return [get_full_name $inst]
 }
 
 # The SRAM clocks of a tile in three stages. The clock gate in front of each

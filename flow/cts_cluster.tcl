@@ -88,8 +88,9 @@ set sram_pins [detach_sram_clocks]
 # bare, so that every mode reaches the muxes alike; the tree builder gave the
 # clk net five stages and the scan clocks' nets others of their own. Group 0
 # holds the top and tiles 0 and 1, whose clock pins count with the insertion
-# delay of their timing model; the other branches are then padded at their
-# roots to the latest one's latency. The clock slew limit is the tile's.
+# delay of their timing model. Group 0 and the ring's branch are padded at
+# their roots to the latest branch at SS, and the branches of tiles alone to
+# group 0 at SS and FF. The clock slew limit is the tile's.
 set mux_nets {}
 foreach mux [dict values $muxes] {
   lappend mux_nets [get_nets -of_objects [get_pins $mux/Y]]
