@@ -462,10 +462,7 @@ proc balance_branches {muxes tile_latency} {
       }
       lassign $best cost cell left_slow left_fast
       if {$cost > $now - 0.5} {
-        remove_buffers $trial
-        if {[[ord::get_db_block] findInst $trial] ne "NULL"} {
-          error "$trial stays at the root of branch $name after remove_buffers"
-        }
+        unpad_branch_root $trial
         estimate_parasitics -placement
         break
       }
@@ -476,6 +473,33 @@ proc balance_branches {muxes tile_latency} {
     }
   }
   estimate_parasitics -placement
+}
+
+# Takes a root cell out again: its loads go back to its input's net
+proc unpad_branch_root {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  set in_net [$input getNet]
+  set out_net [$output getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[[$iterm getInst] getName] ne $name} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength [$out_net getBTerms]] > 0} {
+    error "$name drives a port"
+  }
+  $input disconnect
+  $output disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
 }
 
 # A cell between a clock mux and its branch, beside the mux; returns its name
