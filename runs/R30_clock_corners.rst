@@ -137,6 +137,9 @@ Unchecked
   late arrival, and each side's mean over its registers, not each path's
   own pair of registers. It ran once on release 1.2 (above) and three times
   on bad inputs; no test case of the project's holds its inputs, which are
-  layouts and parasitics.
+  layouts and parasitics. Its check that every driver with a load has
+  parasitics came after the release run, which reported 225 drivers without
+  them and did not judge them; the flat check of REL5 counts the same 225,
+  all without loads. The script as committed has not run whole.
 - The expected gain of 4 to 6 ps for tiles 4 to 7, and the 13 ps that the
   tile's own delay cells cost, are estimates from release 1.2's figures.
