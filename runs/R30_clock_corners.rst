@@ -1,5 +1,5 @@
 R30: The cluster's clock branches balanced at SS and FF
-======================================================
+=======================================================
 
 In release 1.2 the cluster's tree was balanced at SS alone. Group 0 (the
 top's registers, with tiles 0 and 1) and the ring's branch, and the branches
