@@ -45,3 +45,15 @@ reports-hold:
 	$(PYTHON) scripts/hold_report.py --sessions $(REPORTS)/hold --tile-dir $(BUILD)/tile \
 	  --cluster-dir $(BUILD)/cluster --tile-views $(TILE_VIEWS) \
 	  --tile-run $(BUILD)/signoff/tile --cluster-run $(BUILD)/signoff/cluster --out $(REPORTS)
+
+# Coupling bound of both levels and the flat cluster, from the sign-off runs:
+# coupling doubled for late arrivals and removed for early ones, setup at SS
+# and hold at FF in every mode. Flat sessions take several GB each; on a
+# shared machine give CROSSTALK_LOCK a lock file to run them one at a time.
+CROSSTALK_LOCK ?=
+.PHONY: crosstalk
+crosstalk:
+	$(PYTHON) scripts/crosstalk_bound.py --tile-run $(BUILD)/signoff/tile --cluster-run $(BUILD)/signoff/cluster \
+	  --tile-views $(TILE_VIEWS) --threads $(REPORT_THREADS) --out $(BUILD)/crosstalk \
+	  $(if $(CROSSTALK_LOCK),--lock $(CROSSTALK_LOCK)) \
+	  --count-only $(BUILD)/tile/final.spef $(BUILD)/cluster/final.spef
