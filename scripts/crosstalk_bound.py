@@ -180,11 +180,18 @@ def run_session(session, arguments):
     match = re.search(rf"^XTALK {level} {mode} {corner} setup_without_common_credit_ps (\S+)$", text, re.M)
     if match:
         figures["outer"] = float(match.group(1))
+    match = re.search(rf"^XTALK {level} {mode} {corner} internal_(?:setup|hold)_ps (\S+) failing_endpoints (\d+)$", text, re.M)
+    if match:
+        figures["internal"] = float(match.group(1))
+        figures["internal_failing"] = int(match.group(2))
     match = re.search(rf"^XTALK {level} {mode} {corner} uniform_(?:setup|hold)_ps (\S+)$", text, re.M)
     if match:
         figures["uniform"] = float(match.group(1))
+    figures["nets"] = [(name, float(pins), float(ground), float(coupling), float(share)) for name, pins, ground, coupling, share
+                       in re.findall(r"^XTALK \S+ \S+ \S+ net (\S+) pins_ff (\S+) ground_ff (\S+) coupling_ff (\S+) "
+                                     r"load_share (\S+)$", text, re.M)]
     parsed = status == 0 and verdicts and verdicts[-1][0] == "PASS" and "slack" in figures
-    if "uniform" not in figures or (corner == "slow" and "outer" not in figures):
+    if "uniform" not in figures or "internal" not in figures or (corner == "slow" and "outer" not in figures):
         parsed = False
     if not parsed:
         reason = verdicts[-1][1] if verdicts else f"ended with {status} and no result"
@@ -203,6 +210,7 @@ def main():
     parser.add_argument("--cluster", default="bcg_cluster")
     parser.add_argument("--sessions", default="tile,cluster,flat")
     parser.add_argument("--modes", default="")
+    parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--count-only", nargs="*", default=[], metavar="SPEF",
                         help="further SPEFs whose coupling entries are counted and must exist")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
@@ -256,7 +264,13 @@ def bound(arguments, scratch):
         else:
             os.remove(target)
 
-    # Nets whose wire is mostly coupling
+    # Nets whose wire is mostly coupling; the slow sessions of each level
+    # give the share of their load
+    candidates = {}
+    for level, nets in net_tables.items():
+        ranked = sorted(((coupling / (coupling + ground), name) for name, (coupling, ground, _) in nets.items()
+                         if coupling >= NET_LEAST_COUPLING_FF), reverse=True)
+        candidates[level] = [name for _, name in ranked[:2 * NET_LIST_LENGTH]]
     for level, nets in net_tables.items():
         ranked = sorted(((coupling / (coupling + ground), coupling, ground, loads, name)
                          for name, (coupling, ground, loads) in nets.items()
@@ -280,7 +294,10 @@ def bound(arguments, scratch):
         for mode in chosen:
             if mode not in modes:
                 raise BoundError(f"{configs[config_level]} has no mode {mode}")
-            for corner, name in CORNERS.items():
+            for corner in arguments.corners.split(","):
+                if corner not in CORNERS:
+                    raise BoundError(f"unknown corner {corner}")
+                name = CORNERS[corner]
                 run = runs[config_level]
                 liberty = libraries(arguments.platform, name, run)
                 netlists = [need(os.path.join(run, "layout", "final.v"))]
@@ -296,6 +313,10 @@ def bound(arguments, scratch):
                     tile_spef = need(os.path.join(runs["tile"], "parasitics", f"{name}.spef"))
                     for instance in instances:
                         parasitics += [instance, tile_spef, doubled[("tile", corner)]]
+                if level != "flat" and corner == "slow" and mode == chosen[0]:
+                    environment_nets = {"XTALK_NETS": tcl_list(candidates[config_level])}
+                else:
+                    environment_nets = {}
                 reports = os.path.join(arguments.out, "reports")
                 os.makedirs(reports, exist_ok=True)
                 environment = {
@@ -304,6 +325,7 @@ def bound(arguments, scratch):
                     "XTALK_TILE": arguments.tile, "XTALK_REPORTS": reports,
                     "XTALK_LIBERTY": tcl_list(liberty), "XTALK_NETLISTS": tcl_list(netlists),
                     "XTALK_PARASITICS": tcl_list(parasitics), "XTALK_SDC": need(modes[mode]),
+                    **environment_nets,
                 }
                 sessions.append((level, mode, corner, environment))
 
@@ -317,17 +339,24 @@ def bound(arguments, scratch):
             results.append(run_session(session, arguments))
 
     errors = [error for _, _, error in results if error]
+    for (level, mode, corner, environment), figures, error in results:
+        if figures and figures["nets"]:
+            report.append(f"{level}: the nets of the largest coupling share in their load (pins at their greatest)")
+            for name, pins, ground, coupling, share in sorted(figures["nets"], key=lambda net: -net[4])[:NET_LIST_LENGTH]:
+                report.append(f"  {name} coupling {coupling:.2f} fF ground {ground:.2f} fF pins {pins:.2f} fF "
+                              f"share {100 * share:.1f}%")
     misses = []
     report.append("")
     report.append(f"{'level':8} {'mode':8} {'corner':6} {'check':6} {'slack ps':>9} {'TNS ps':>10} {'failing':>8} "
-                  f"{'no credit ps':>13} {'uniform ps':>11}")
+                  f"{'no credit ps':>13} {'uniform ps':>11} {'reg-reg ps':>11} {'failing':>8}")
     for (level, mode, corner, _), figures, error in results:
         if error:
             report.append(f"{level:8} {mode:8} {corner:6} {CHECKS[corner]:6} {'no result':>9}")
             continue
         outer = f"{figures['outer']:.1f}" if "outer" in figures else ""
         report.append(f"{level:8} {mode:8} {corner:6} {CHECKS[corner]:6} {figures['slack']:9.1f} "
-                      f"{figures['tns']:10.1f} {figures['failing']:8d} {outer:>13} {figures['uniform']:11.1f}")
+                      f"{figures['tns']:10.1f} {figures['failing']:8d} {outer:>13} {figures['uniform']:11.1f} "
+                      f"{figures['internal']:11.1f} {figures['internal_failing']:8d}")
         if figures["slack"] < 0:
             misses.append(f"{level} {mode} {CHECKS[corner]} at {corner} {figures['slack']:.1f} ps")
     with open(os.path.join(arguments.out, "summary.txt"), "w") as handle:

@@ -170,6 +170,35 @@ foreach side {default_min default_max} {
   }
 }
 
+# Share of coupling in the load of the listed nets: the early wire
+# capacitance is the ground part, the late one adds twice the coupling
+if {[info exists ::env(XTALK_NETS)]} {
+  foreach name $::env(XTALK_NETS) {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      puts "XTALK $session net_not_found $name"
+      continue
+    }
+    sta::redirect_string_begin
+    report_net -digits 4 [get_full_name $net]
+    set text [sta::redirect_string_end]
+    if {![regexp {Pin capacitance: ([\d.]+)(?:-([\d.]+))?} $text -> pin_low pin_high]
+        || ![regexp {Wire capacitance: ([\d.]+)(?:-([\d.]+))?} $text -> wire_early wire_late]} {
+      finish FAIL "$session: cannot read the capacitance of $name"
+    }
+    if {$pin_high eq ""} {
+      set pin_high $pin_low
+    }
+    if {$wire_late eq ""} {
+      set wire_late $wire_early
+    }
+    set coupling [expr {($wire_late - $wire_early) / 2.0}]
+    set load [expr {$pin_high + $wire_early + $coupling}]
+    puts [format "XTALK %s net %s pins_ff %.3f ground_ff %.3f coupling_ff %.3f load_share %.3f" \
+      $session $name $pin_high $wire_early $coupling [expr {$load > 0 ? $coupling / $load : 0}]]
+  }
+}
+
 # The bounded check of the corner: setup at the slow one, hold at the fast
 set side [expr {$corner eq "slow" ? "max" : "min"}]
 set check [expr {$corner eq "slow" ? "setup" : "hold"}]
@@ -185,6 +214,25 @@ report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -for
 report_checks -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format end \
   > [file join $report_dir $level-$mode-$corner-$check-ends.rpt]
 set figures [format "%s %.1f ps, %d failing endpoints" $check $worst $misses]
+
+# Register to register alone, without the port budgets, whose reference
+# registers see the coupling of one side only
+set inside [list -path_delay $side -from [all_registers] -to [all_registers] -endpoint_path_count 1]
+set internal_worst ""
+foreach path_end [find_timing_paths {*}$inside -group_path_count 1] {
+  set slack [get_property $path_end slack]
+  if {$internal_worst eq "" || $slack < $internal_worst} {
+    set internal_worst $slack
+  }
+}
+if {$internal_worst eq ""} {
+  finish FAIL "$session: no register to register path"
+}
+set internal_misses [llength [find_timing_paths {*}$inside -group_path_count 100000 -slack_max 0]]
+puts [format "XTALK %s internal_%s_ps %.3f failing_endpoints %d" $session $check $internal_worst $internal_misses]
+report_checks {*}$inside -group_path_count 20 -format full_clock_expanded -fields {capacitance slew net} -digits 2 \
+  > [file join $report_dir $level-$mode-$corner-$check-internal.rpt]
+append figures [format ", register to register %.1f ps (%d failing)" $internal_worst $internal_misses]
 
 # A setup check compares two edges of the clock, on which the common part
 # of the tree need not see the same aggressors: without the credit for
