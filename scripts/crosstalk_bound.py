@@ -191,7 +191,8 @@ def run_session(session, arguments):
                        in re.findall(r"^XTALK \S+ \S+ \S+ net (\S+) pins_ff (\S+) ground_ff (\S+) coupling_ff (\S+) "
                                      r"load_share (\S+)$", text, re.M)]
     parsed = status == 0 and verdicts and verdicts[-1][0] == "PASS" and "slack" in figures
-    if "uniform" not in figures or "internal" not in figures or (corner == "slow" and "outer" not in figures):
+    if "internal" not in figures or (level != "flat" and ("uniform" not in figures
+                                                           or (corner == "slow" and "outer" not in figures))):
         parsed = False
     if not parsed:
         reason = verdicts[-1][1] if verdicts else f"ended with {status} and no result"
@@ -354,8 +355,9 @@ def bound(arguments, scratch):
             report.append(f"{level:8} {mode:8} {corner:6} {CHECKS[corner]:6} {'no result':>9}")
             continue
         outer = f"{figures['outer']:.1f}" if "outer" in figures else ""
+        uniform = f"{figures['uniform']:.1f}" if "uniform" in figures else ""
         report.append(f"{level:8} {mode:8} {corner:6} {CHECKS[corner]:6} {figures['slack']:9.1f} "
-                      f"{figures['tns']:10.1f} {figures['failing']:8d} {outer:>13} {figures['uniform']:11.1f} "
+                      f"{figures['tns']:10.1f} {figures['failing']:8d} {outer:>13} {uniform:>11} "
                       f"{figures['internal']:11.1f} {figures['internal_failing']:8d}")
         if figures["slack"] < 0:
             misses.append(f"{level} {mode} {CHECKS[corner]} at {corner} {figures['slack']:.1f} ps")

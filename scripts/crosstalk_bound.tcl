@@ -234,6 +234,12 @@ report_checks {*}$inside -group_path_count 20 -format full_clock_expanded -field
   > [file join $report_dir $level-$mode-$corner-$check-internal.rpt]
 append figures [format ", register to register %.1f ps (%d failing)" $internal_worst $internal_misses]
 
+# The flat sessions stop here: each further figure times the whole cluster
+# again, which at several GB and minutes a pass is left to the block sessions
+if {$level eq "flat"} {
+  finish PASS "$session: $figures"
+}
+
 # A setup check compares two edges of the clock, on which the common part
 # of the tree need not see the same aggressors: without the credit for
 # that part, which also drops the derates' share, the figure is an outer
@@ -245,6 +251,7 @@ if {$corner eq "slow"} {
   puts [format "XTALK %s setup_without_common_credit_ps %.3f" $session $outer]
   append figures [format ", %.1f ps without the common path's credit" $outer]
 }
+
 # The same coupling on both sides of every check, launch and capture clock
 # alike: doubled at the slow corner, removed at the fast
 foreach {path extracted doubled} $::parasitics {
