@@ -71,7 +71,12 @@ cluster  capture  hold    +11.0     -70.0    3,888      -10.7    -70.0      2,75
 =======  =======  ======  ========  =======  =========  =======  =========  ========
 
 Without any credit for the common clock path, setup in functional mode is
--161.3 ps (tile) and -168.2 ps (cluster). The test modes' setup meets with
+-161.3 ps (tile) and -168.2 ps (cluster). With the same coupling on both
+sides, register to register paths alone (``build/crosstalk/blocks_uniform_fast``
+and ``blocks_uniform_slow``, the same sessions with that figure added)
+give setup -56.4 ps (tile) and +0.6 ps (cluster) in functional mode, and
+hold +3.3 ps (tile) and -10.7 ps (cluster) in every mode, so the tile's
+uniform hold misses are all at ports. The test modes' setup meets with
 0.5 to 2.4 ns to spare. The bound misses setup in functional mode and hold
 in every mode at both levels.
 
@@ -97,7 +102,16 @@ Three causes account for the worst paths.
    ps with 69 ps between the branches less 32 ps of credit, and a halo link
    stage to ``u_scalar_unit.scalar_value[6]`` at the top, -62.2 ps. The
    uniform figures, in which the tree's coupling counts alike for launch
-   and capture, come to -3.7 to -12.9 ps of hold.
+   and capture, come to -3.7 to -12.9 ps of hold, and register to register
+   only the top's halo link to scalar unit path misses (-10.7 ps, the next
+   one meets by 0.5 ps). Its data is one scan stitch, ``_01588_`` from
+   ``g_halo[1].g_side[0].g_inner.u_link.out_data[29]`` to the SI pin of
+   ``u_scalar_unit.scalar_value[6]``: 96 um of wire, 74 of them on M7, with 12.19 fF
+   of coupling (65% of its wire) of which 5.07 fF is to ``net1406`` over a
+   43.3 um parallel run on M7, the one long parallel neighbour found. The
+   stitch has 71 ps of clock between its branches at FF less 24 ps of
+   credit, so removing its coupling leaves the QN to SI delay short of the
+   difference.
 2. Long nets driven by small cells. The data nets on the worst setup paths
    are 40 to 165 um long, mostly on M4 to M7, and 63 to 78% of their wire
    capacitance is coupling. The tile's worst path (``position_decode[5]`` to
@@ -151,6 +165,8 @@ Possible fixes, none made
   leaves, with shielding where the tracks allow (spacing alone leaves the
   crossings, as the tile's root shows), or the top's group trees sharing
   more of their path before they part.
+- The top's scan stitch ``_01588_``: a hold cell on it, a chain order that
+  keeps the stitch short, or spacing from ``net1406`` on M7.
 - The long data nets above: a non-default rule with double spacing on
   those nets alone, a repeater in the middle of each of the 100 to 165 um
   nets or a stronger driver for the weak gates (OA332x1, AND2x2, INVx1
@@ -166,6 +182,5 @@ Unchecked
 - Noise glitches, the driver's response to a coupled load (a neighbour
   faster than the victim), timing windows, coupling inside the SRAMs and to
   the grid, and the extraction's own error.
-- Uniform figures are given for all paths only, not register to register.
 - The setup credit for the common clock path includes its coupling share;
   the figure without any credit is given beside it.

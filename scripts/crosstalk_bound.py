@@ -191,7 +191,11 @@ def run_session(session, arguments):
                        in re.findall(r"^XTALK \S+ \S+ \S+ net (\S+) pins_ff (\S+) ground_ff (\S+) coupling_ff (\S+) "
                                      r"load_share (\S+)$", text, re.M)]
     parsed = status == 0 and verdicts and verdicts[-1][0] == "PASS" and "slack" in figures
+    match = re.search(rf"^XTALK {level} {mode} {corner} uniform_internal_(?:setup|hold)_ps (\S+)$", text, re.M)
+    if match:
+        figures["uniform_internal"] = float(match.group(1))
     if "internal" not in figures or (level != "flat" and ("uniform" not in figures
+                                                           or "uniform_internal" not in figures
                                                            or (corner == "slow" and "outer" not in figures))):
         parsed = False
     if not parsed:
@@ -349,15 +353,17 @@ def bound(arguments, scratch):
     misses = []
     report.append("")
     report.append(f"{'level':8} {'mode':8} {'corner':6} {'check':6} {'slack ps':>9} {'TNS ps':>10} {'failing':>8} "
-                  f"{'no credit ps':>13} {'uniform ps':>11} {'reg-reg ps':>11} {'failing':>8}")
+                  f"{'no credit ps':>13} {'uniform (reg-reg) ps':>21} {'reg-reg ps':>11} {'failing':>8}")
     for (level, mode, corner, _), figures, error in results:
         if error:
             report.append(f"{level:8} {mode:8} {corner:6} {CHECKS[corner]:6} {'no result':>9}")
             continue
         outer = f"{figures['outer']:.1f}" if "outer" in figures else ""
         uniform = f"{figures['uniform']:.1f}" if "uniform" in figures else ""
+        if "uniform_internal" in figures:
+            uniform += f" ({figures['uniform_internal']:.1f})"
         report.append(f"{level:8} {mode:8} {corner:6} {CHECKS[corner]:6} {figures['slack']:9.1f} "
-                      f"{figures['tns']:10.1f} {figures['failing']:8d} {outer:>13} {uniform:>11} "
+                      f"{figures['tns']:10.1f} {figures['failing']:8d} {outer:>13} {uniform:>21} "
                       f"{figures['internal']:11.1f} {figures['internal_failing']:8d}")
         if figures["slack"] < 0:
             misses.append(f"{level} {mode} {CHECKS[corner]} at {corner} {figures['slack']:.1f} ps")

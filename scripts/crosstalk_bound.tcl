@@ -263,6 +263,17 @@ foreach {path extracted doubled} $::parasitics {
   }
 }
 set uniform [worst_slack -$side]
+set uniform_internal ""
+foreach path_end [find_timing_paths {*}$inside -group_path_count 1] {
+  set slack [get_property $path_end slack]
+  if {$uniform_internal eq "" || $slack < $uniform_internal} {
+    set uniform_internal $slack
+  }
+}
+report_checks {*}$inside -group_path_count 20 -format full_clock_expanded -fields {capacitance slew net} -digits 2 \
+  > [file join $report_dir $level-$mode-$corner-$check-uniform.rpt]
 puts [format "XTALK %s uniform_%s_ps %.3f" $session $check $uniform]
-append figures [format ", %s %.1f ps with the same coupling on both sides" $check $uniform]
+puts [format "XTALK %s uniform_internal_%s_ps %.3f" $session $check $uniform_internal]
+append figures [format ", %s %.1f ps (register to register %.1f ps) with the same coupling on both sides" \
+  $check $uniform $uniform_internal]
 finish PASS "$session: $figures"
