@@ -80,8 +80,21 @@ uniform hold misses are all at ports. The test modes' setup meets with
 0.5 to 2.4 ns to spare. The bound misses setup in functional mode and hold
 in every mode at both levels.
 
-The flat sessions (three modes at SS and FF) were queued behind the heavy
-lock and had not run when this record was written.
+The flat sessions ran one at a time under the machine's lock for heavy
+jobs, 16 minutes and up to 8 GB each (``build/crosstalk/flat_func``), and
+give the bound and the register to register figure only. Against the flat
+check of REL5 (``flat_timing``, setup +31.0 ps at SS, hold +7.9 ps at FF in
+functional mode):
+
+=======  =======  ======  ========  =======  =========  =======  ========
+level    mode     check   flat      bound    failing    reg-reg  failing
+=======  =======  ======  ========  =======  =========  =======  ========
+flat     func     setup   +31.0     -183.2   1,622      -183.2   1,515
+flat     func     hold    +7.9      -94.2    12,289     -94.2    10,875
+=======  =======  ======  ========  =======  =========  =======  ========
+
+The flat sessions of the test modes were started after these and had not
+ended when this record was written.
 
 Where the bound misses
 ----------------------
@@ -96,7 +109,8 @@ Three causes account for the worst paths.
    ground (45%), since spacing does not remove the crossings. The bound slows the launch branch and speeds the capture
    branch (or the reverse for hold), and only the part before they part is
    credited. At the top the four phase groups' trees part at the clock
-   entry, so nearly all of the 0.9 ns of insertion is uncommon. The worst
+   entry, so nearly all of the 0.9 ns of insertion is uncommon between
+   groups. The worst
    hold paths are short scan and link paths between branches, for example
    ``u_window.alpha[9]`` to ``u_coef_port.rdata[4]`` (SI) in the tile, -16.4
    ps with 69 ps between the branches less 32 ps of credit, and a halo link
@@ -112,6 +126,21 @@ Three causes account for the worst paths.
    stitch has 71 ps of clock between its branches at FF less 24 ps of
    credit, so removing its coupling leaves the QN to SI delay short of the
    difference.
+
+   Flat, the same cause is largest where a path crosses from one phase
+   group's tree to another's, since the groups part at the clock entry and
+   share only the port buffer and the group's mux (2.7 ps of credit). The
+   worst flat hold path runs from ``u_tile5/u_sender.tx_data[21]`` (group 2,
+   clock at 366.6 ps with the coupling removed) to the top's link stage
+   ``g_halo[2].g_side[0].g_inner.u_link.out_data[21]`` (group 0, 535.3 ps
+   with it doubled), -94.2 ps. The worst flat setup path runs from tile 3's
+   ``g_fifo[0].u_fifo.even_bank[2][13]`` through tile 3's output buffer, two
+   INVx1 repeaters at the top and tile 2's input buffer into
+   ``u_tile2/g_lane[0].u_fma.product_carry_1[68]``, -183.2 ps: 253 ps of
+   clock between tile 3's and tile 2's trees less 119 ps of credit, and a
+   data path whose nets (10 to 24 fF each, 53 to 73% coupling, mostly on M5
+   and M6) are driven by INVx1, HB1xp67 and BUFx2 cells with slews of 160
+   to 290 ps on the late side.
 2. Long nets driven by small cells. The data nets on the worst setup paths
    are 40 to 165 um long, mostly on M4 to M7, and 63 to 78% of their wire
    capacitance is coupling. The tile's worst path (``position_decode[5]`` to
@@ -178,7 +207,10 @@ Possible fixes, none made
 Unchecked
 ---------
 
-- The flat design (queued, not run by this record).
+- The flat design in shift and capture mode (started, not ended by this
+  record), and the flat figures without the common path's credit and with
+  the same coupling on both sides, which would each time the flat cluster
+  again.
 - Noise glitches, the driver's response to a coupled load (a neighbour
   faster than the victim), timing windows, coupling inside the SRAMs and to
   the grid, and the extraction's own error.
