@@ -29,7 +29,8 @@ that sign-off timed against its own netlist.
 Each coupling capacitor appears in both nets' sections. ``read_spef``
 without ``-keep_capacitive_coupling`` grounds it on the node of the net
 being read, times ``-coupling_reduction_factor``. In a trial session on the
-tile (func mode at SS, sign-off's libraries) the installed sta gave:
+tile (func mode, both checks at SS, sign-off's libraries; its logs were not
+kept) the installed sta gave:
 
 ==================  =============  ============
 factor              setup (ps)     hold (ps)
