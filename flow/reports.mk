@@ -76,3 +76,15 @@ reports-tile-model:
 	$(PYTHON) scripts/tile_model_vs_flat.py --limit-ps $(TILE_MODEL_LIMIT_PS) $(TILE_MODEL_LISTED) \
 	  $(foreach session,$(TILE_MODEL_SESSIONS),--pair $(REPORTS)/tile_model/model-$(session).tsv $(REPORTS)/tile_model/flat-$(session).tsv) \
 	  --out $(REPORTS)/tile_model_vs_flat.txt
+
+# Coupling bound of both levels and the flat cluster, from the sign-off runs:
+# coupling doubled for late arrivals and removed for early ones, setup at SS
+# and hold at FF in every mode. Flat sessions take several GB each; on a
+# shared machine give CROSSTALK_LOCK a lock file to run them one at a time.
+CROSSTALK_LOCK ?=
+.PHONY: crosstalk
+crosstalk:
+	$(PYTHON) scripts/crosstalk_bound.py --tile-run $(BUILD)/signoff/tile --cluster-run $(BUILD)/signoff/cluster \
+	  --tile-views $(TILE_VIEWS) --threads $(REPORT_THREADS) --out $(BUILD)/crosstalk \
+	  $(if $(CROSSTALK_LOCK),--lock $(CROSSTALK_LOCK)) \
+	  --count-only $(BUILD)/tile/final.spef $(BUILD)/cluster/final.spef
