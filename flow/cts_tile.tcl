@@ -117,7 +117,10 @@ detailed_placement
 # pin and the tree's root lengthen every register's latency alike by about
 # root_delay ps at SS; the cluster's tree balances the tiles by their
 # latency, so it reaches their clock pins that much earlier, and the trunks
-# get the room. Delay cells scale between corners as the tree's buffers do.
+# get the room. The delay is built of buffers, which scale between corners
+# as the cluster's tree does: two HB4xp67 kept 0.51 of their SS delay at FF
+# against the tree buffers' 0.59, and left every tile some 13 ps early at FF
+# against the top's registers (R30).
 set root_delay 180.0
 set_mode func
 estimate_parasitics -placement
@@ -126,7 +129,7 @@ set start [dict get [register_latencies func_slow [list $probe]] $probe]
 set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set clock_x [to_microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
 set clock_y [to_microns [expr {[$clock_box yMax] + [microns 1.0]}]]
-set steps {HB4xp67_ASAP7_75t_L 55 HB3xp67_ASAP7_75t_L 40 HB2xp67_ASAP7_75t_L 28 HB1xp67_ASAP7_75t_L 15}
+set steps {BUFx2_ASAP7_75t_L 20}
 for {set added 0.0} {$added < $root_delay - 10} {} {
   set chosen [lindex $steps end-1]
   foreach {cell delay} $steps {
