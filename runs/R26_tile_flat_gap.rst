@@ -49,9 +49,10 @@ the tile's own session that timing costs 0.4 ps (+80.2 ps worst with it,
 the inputs together in some instances of the flat session and not in the
 tile's own was not traced; a tile session given tile 4's flat clock
 arrival window at its clock pin (source latency, early and late) did not
-reproduce it. The cause rests on these readings and on the tool's own
-account of the setting: the flat run with joint inputs off, which would
-settle it, did not run (below).
+reproduce it. With joint inputs timed one by one in the same flat session,
+every tile reads tile 4's path at +97.6 ps and the subtract path at
++92.9 ps (sign-off's timer on the tile: +97.8 and +93.0 ps), and each
+tile's worst path is +80.6 ps, the tile session's own with the setting off.
 
 Candidates ruled out
 --------------------
@@ -85,11 +86,12 @@ Sign-off's timer
 OpenSTA (``sta``) on the tile alone, with sign-off's SS parasitics and
 ``tile_func.sdc``, reads +80.5 ps worst, +97.8 ps on the product path and
 +93.0 ps on the subtract path, as sign-off does, and within 2.4 ps of the
-layout tool's tile session. The flat run of OpenSTA (each level's
-``final.v`` and SS SPEF, the tiles' with ``-path``, and
-``cluster_func.sdc``) did not run in time: it waited for the machine's lock
-for large jobs. Sign-off's timer has no timing of joint inputs, so the flat
-session of the layout tool is taken to be the one that was off.
+layout tool's tile session. OpenSTA flat (each level's ``final.v`` and SS
+SPEF, the tiles' with ``-path``, and ``cluster_func.sdc``) was started last under the lock and
+had not finished when this record was written. Sign-off's timer has no
+timing of joint inputs, and the layout tool's flat session without it
+reads sign-off's timer's tile figures within 0.2 ps, so the flat session
+was the one that was off.
 
 Fix
 ---
@@ -102,8 +104,8 @@ tile at SS (``tile_setup_ps``), to be set beside the tile's session.
 
 With the gap gone the route stage's margin is derived in the flow notes
 (tile route stage): the flat check's +30 ps, plus the gap that remains
-(0 ps where the tool found no joint inputs), plus the 5 ps that the
-cluster's ECO keeps for hold cells and the reroute: 35 ps. The tile's constraints are unchanged.
+(0.5 ps on the trial below), plus the 5 ps that the cluster's ECO keeps
+for hold cells and the reroute: 35 ps. The tile's constraints are unchanged.
 
 Trial
 -----
@@ -149,22 +151,29 @@ of REL5)::
     shift     +319.8     +7.9
     capture   +2153.8    +5.6
 
-The flat check with the new script, on REL5's layouts and on the trial
-tile, did not run in time (below).
+The flat check with the new script (``tools/flat_timing.sh`` with
+``FLAT_LOG_DIR`` in the build, REL5's cluster, the tile from
+``build/signoff/tile-timing``), every mode::
+
+    mode      setup SS   hold FF   worst within a tile, SS
+    func      +34.8      +7.8      +48.2 (every tile; tile session +47.7)
+    shift     +319.9     +7.8
+    capture   +2158.4    +7.8
+
+On REL5's own layouts the new script reads func at +34.8 ps setup and
++7.9 ps hold, and +80.6 ps within every tile (the old script: +31.0 ps,
+and +46.8 ps in tiles 4 and 6). The worst flat setup now lies outside the
+tiles in both; its path (the ring reset's crossing bound at +31.0 ps
+before) was not reported again. Flat hold in capture mode rose from +5.6
+to +7.8 ps.
 
 What went unchecked
 -------------------
 
-- Every flat run after the fix: the layout tool's flat session with joint
-  inputs timed one by one (on REL5's layouts and with the trial tile, all
-  three modes at SS and FF), and OpenSTA's flat run, waited from 03:42 to
-  the end of the work for the machine's lock for large jobs, which other
-  flat sessions held; the runs stayed queued behind it. So the done condition, the same paths agreeing within 5 ps at SS
-  between the tile's session and the flat check, is not yet shown after the
-  fix; before it, it held on tiles 1, 2, 3 and 5 (0.0 ps) and not on 0, 4,
-  6 and 7 (35 to 50 ps).
-- Flat hold at FF and setup at SS in every mode with the trial tile, hence
-  the +30 ps and +5 ps aims in the flat check.
+- OpenSTA's flat run had not finished (it runs last under the lock; its
+  figures were not read).
+- The flat runs waited 60 minutes for the machine's lock for large jobs,
+  so each was run once.
 - The tile's views and abstract were not made again, nor the cluster's
   stages; the cluster's own sign-off still reads REL5's tile models.
 - Why the layout tool finds joint inputs in four instances flat and hardly
