@@ -92,10 +92,12 @@ level    mode     check   flat      bound    failing    reg-reg  failing
 =======  =======  ======  ========  =======  =========  =======  ========
 flat     func     setup   +31.0     -183.2   1,622      -183.2   1,515
 flat     func     hold    +7.9      -94.2    12,289     -94.2    10,875
+flat     shift    hold    +7.9      -62.2    4,839      -62.2    3,681
 =======  =======  ======  ========  =======  =========  =======  ========
 
-The flat sessions of the test modes were started after these and had not
-ended when this record was written.
+The shift session is in ``build/crosstalk/flat_test_fast``. Capture mode
+at FF and both test modes at SS were stopped unfinished, to free the lock
+for other jobs before this record was closed.
 
 Where the bound misses
 ----------------------
@@ -208,8 +210,8 @@ Possible fixes, none made
 Unchecked
 ---------
 
-- The flat design in shift and capture mode (started, not ended by this
-  record), and the flat figures without the common path's credit and with
+- The flat design in capture mode, and in both test modes at SS (stopped
+  unfinished), and the flat figures without the common path's credit and with
   the same coupling on both sides, which would each time the flat cluster
   again.
 - Noise glitches, the driver's response to a coupled load (a neighbour
