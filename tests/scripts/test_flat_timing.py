@@ -25,7 +25,7 @@ def test_flat_case_meets_every_mode_and_corner(run, tmp_path):
     result = run("tools/flat_timing.sh", environment=environment(tmp_path))
     assert result.code == 0, result.output
     assert "flat_timing: PASS, func at fast (8 tiles, 8 SRAMs)" in result.output
-    assert "least SRAM clock lead 73" in result.output
+    assert "least SRAM clock lead 74.5" in result.output
     assert result.last.startswith("flat_timing: PASS, 6 sessions")
 
 

@@ -2,8 +2,8 @@
 """usage: make_case.py FOLDER [--clock-buffers N] [--period PS]
 
 Writes a small two-level design for the flat timing script's test: a
-bcg_tile with a launch and a capture register behind N clock buffers, and a
-bcg_cluster with eight of them, each beside a register file whose clock comes
+bcg_tile with a launch, an inner and a capture register behind N clock
+buffers, and a bcg_cluster with eight of them, each beside a register file whose clock comes
 straight from the port, with netlists, lumped parasitics (SS.spef and
 FF.spef of each level) and an SDC for each mode. Nothing it writes is kept
 in the repository."""
@@ -87,6 +87,10 @@ def tile(clock_buffers):
     design.cell("DFFHQNx1_ASAP7_75t_L", "launch_reg",
                 [("D", "d", "input"), ("CLK", clock, "input"), ("QN", "launch_qn", "output")])
     design.cell("BUFx2_ASAP7_75t_L", "address_buffer", [("A", "launch_qn", "input"), ("Y", "ram_addr", "output")])
+    design.wires += ["inner_d", "inner_qn"]
+    design.cell("BUFx2_ASAP7_75t_L", "inner_buffer", [("A", "launch_qn", "input"), ("Y", "inner_d", "output")])
+    design.cell("DFFHQNx1_ASAP7_75t_L", "inner_reg",
+                [("D", "inner_d", "input"), ("CLK", clock, "input"), ("QN", "inner_qn", "output")])
     design.cell("DFFHQNx1_ASAP7_75t_L", "capture_reg",
                 [("D", "ram_rdata", "input"), ("CLK", clock, "input"), ("QN", "capture_qn", "output")])
     design.cell("BUFx2_ASAP7_75t_L", "output_buffer", [("A", "capture_qn", "input"), ("Y", "q", "output")])
