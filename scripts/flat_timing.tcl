@@ -321,6 +321,33 @@ if {$corner eq "fast"} {
   }
 }
 
+# In shift the SRAM clock gates are held shut, so that the SRAMs see no
+# clock edge: a clock at any SRAM clock pin fails, and the lead is judged in
+# the other modes
+if {$mode eq "shift"} {
+  set clocked {}
+  set sram_clock_pins 0
+  dict for {tile_index pins} $sram_clocks {
+    foreach pin $pins {
+      incr sram_clock_pins
+      if {[constrained [get_property $pin arrival_max_rise]]} {
+        lappend clocked [get_full_name $pin]
+      }
+    }
+  }
+  puts "FLAT $mode $corner sram_clocked_pins [llength $clocked] of $sram_clock_pins"
+  if {[llength $clocked] > 0} {
+    lappend failures "a clock reaches [llength $clocked] SRAM clock pins, [lindex $clocked 0] first"
+  } else {
+    lappend figures "no clock at the $sram_clock_pins SRAM clock pins"
+  }
+  set text "$mode at $corner ([llength $tile_cells] tiles, [llength $srams] SRAMs): [join $figures {, }]"
+  if {[llength $failures] > 0} {
+    finish FAIL "$text; missed: [join $failures {, }]"
+  }
+  finish PASS $text
+}
+
 # Clock lead of each tile's SRAMs over the tile's registers
 set tile_of [dict create]
 foreach instance $tile_cells {

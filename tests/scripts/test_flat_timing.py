@@ -25,7 +25,8 @@ def test_flat_case_meets_every_mode_and_corner(run, tmp_path):
     result = run("tools/flat_timing.sh", environment=environment(tmp_path))
     assert result.code == 0, result.output
     assert "flat_timing: PASS, func at fast (8 tiles, 8 SRAMs)" in result.output
-    assert "least SRAM clock lead 74.5" in result.output
+    assert "least SRAM clock lead 74.2" in result.output
+    assert "shift at fast (8 tiles, 8 SRAMs): setup" in result.output
     assert result.last.startswith("flat_timing: PASS, 6 sessions")
 
 
@@ -34,6 +35,13 @@ def test_sram_clock_without_lead_fails(run, tmp_path):
     result = run("tools/flat_timing.sh", "func", environment=environment(tmp_path))
     assert result.code == 1, result.output
     assert "missed: SRAM clock lead under 60 ps" in result.output
+
+
+def test_sram_clock_in_shift_fails(run, tmp_path):
+    make_case(tmp_path, "--shift-sram-clock")
+    result = run("tools/flat_timing.sh", "shift", environment=environment(tmp_path))
+    assert result.code == 1, result.output
+    assert "missed: a clock reaches 16 SRAM clock pins" in result.output
 
 
 def test_short_period_fails_setup(run, tmp_path):

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""usage: make_case.py FOLDER [--clock-buffers N] [--period PS]
+"""usage: make_case.py FOLDER [--clock-buffers N] [--period PS] [--shift-sram-clock]
 
 Writes a small two-level design for the flat timing script's test: a
 bcg_tile with a launch, an inner and a capture register behind N clock
-buffers, and a bcg_cluster with eight of them, each beside a register file whose clock comes
-straight from the port, with netlists, lumped parasitics (SS.spef and
-FF.spef of each level) and an SDC for each mode. Nothing it writes is kept
+buffers, and a bcg_cluster with eight of them, each beside a register file
+whose clock comes from the port through a gate that shift mode holds shut
+(--shift-sram-clock leaves it open), with netlists, lumped parasitics
+(SS.spef and FF.spef of each level) and an SDC for each mode. Nothing it writes is kept
 in the repository."""
 
 import argparse
@@ -98,7 +99,8 @@ def tile(clock_buffers):
 
 
 def cluster():
-    design = Design("bcg_cluster", [("clk", "input", 1), ("d", "input", 1), ("q", "output", TILES)])
+    design = Design("bcg_cluster", [("clk", "input", 1), ("d", "input", 1), ("q", "output", TILES),
+                                    ("sram_clock_enable", "input", 1)])
     for index in range(TILES):
         address = f"address_{index}"
         read_data = f"read_data_{index}"
@@ -108,14 +110,18 @@ def cluster():
         for pin, net, direction in [("clk", "clk", "input"), ("d", "d", "input"), ("q", f"q[{index}]", "output"),
                                     ("ram_addr", address, "output"), ("ram_rdata", f"{read_data}[0]", "input")]:
             design.connect(net, f"u_tile{index}", pin, direction)
-        pins = [("wclk", "clk", "input"), ("rclk", "clk", "input")]
+        sram_clock = f"sram_clock_{index}"
+        design.wires.append(sram_clock)
+        design.cell("AND2x2_ASAP7_75t_L", f"sram_clock_gate_{index}",
+                    [("A", "clk", "input"), ("B", "sram_clock_enable", "input"), ("Y", sram_clock, "output")])
+        pins = [("wclk", sram_clock, "input"), ("rclk", sram_clock, "input")]
         for pin, width in SRAM_INPUTS:
             pins.append((pin, address if width == 1 else "{" + ", ".join([address] * width) + "}", "input"))
         pins.append(("rdata_out", read_data, "output"))
         text = ", ".join(f".{pin}({net})" for pin, net, _ in pins)
         design.cells.append(f"  fakeregfile_64x64 u_vec{index}_0 ({text});")
-        design.connect("clk", f"u_vec{index}_0", "wclk", "input")
-        design.connect("clk", f"u_vec{index}_0", "rclk", "input")
+        design.connect(sram_clock, f"u_vec{index}_0", "wclk", "input")
+        design.connect(sram_clock, f"u_vec{index}_0", "rclk", "input")
         for pin, width in SRAM_INPUTS:
             for bit in range(width):
                 design.connect(address, f"u_vec{index}_0", f"{pin}[{bit}]" if width > 1 else pin, "input")
@@ -124,10 +130,11 @@ def cluster():
     return design
 
 
-def sdc(period):
+def sdc(period, sram_clock_enable):
     return "\n".join([
         f"create_clock -name clk -period {period} [get_ports clk]",
-        "set_input_delay 250 -clock clk [get_ports d]",
+        f"set_case_analysis {sram_clock_enable} [get_ports sram_clock_enable]",
+        "set_input_delay 400 -clock clk [get_ports d]",
         "set_output_delay 50 -clock clk [get_ports q*]",
         "set_timing_derate -early 0.95",
         "set_timing_derate -late 1.05",
@@ -138,8 +145,9 @@ def sdc(period):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
-    parser.add_argument("--clock-buffers", type=int, default=6)
+    parser.add_argument("--clock-buffers", type=int, default=12)
     parser.add_argument("--period", type=float, default=3000)
+    parser.add_argument("--shift-sram-clock", action="store_true")
     arguments = parser.parse_args()
     os.makedirs(arguments.folder, exist_ok=True)
     levels = {"tile": tile(arguments.clock_buffers), "cluster": cluster()}
@@ -150,8 +158,9 @@ def main():
             with open(os.path.join(arguments.folder, f"{level}_{corner}.spef"), "w") as handle:
                 handle.write(design.spef(0.5))
     for mode, period in (("func", arguments.period), ("shift", 5000), ("capture", 5000)):
+        enable = 1 if mode != "shift" or arguments.shift_sram_clock else 0
         with open(os.path.join(arguments.folder, f"cluster_{mode}.sdc"), "w") as handle:
-            handle.write(sdc(period))
+            handle.write(sdc(period, enable))
     print(f"make_case: the flat timing case is in {arguments.folder}")
 
 
