@@ -107,32 +107,61 @@ of every link, and 5% of it on each side as OCV pessimism at SS (some
 Trial
 -----
 
-The trial was to redo the cluster's stages from the clock tree on
-(``make final-cluster THREADS=8``, about 15 minutes in REL5's stage
-records) on copies of release 1.2's tile and cluster folders, then the flat
-check (``tools/flat_timing.sh`` on the final stage's netlist and
-parasitics) and ``scripts/tile_skew.tcl``, all in one hold of the shared
-lock for heavy jobs. It waited in the lock's queue from 03:14 to 04:32 UTC
-behind other jobs and was withdrawn then, since it could not end before the
-deadline. Nothing of the fix is measured yet:
+The padding ran in the integrated trial of release 1.3 (commit ``97fe271``,
+``make final-cluster THREADS=8`` from synthesis on an otherwise empty build,
+23 minutes), together with the tile's root delay built of buffers in place
+of its two HB4xp67 (as proposed above), the tile's tree with sink clusters
+sized for a BUFx12 (R31), the tile's 35 ps route margin (R26), the tile's
+views on OpenROAD's extraction with the ECO's 9 ps hold margin (R27) and the
+SRAM clock gates' test enable left tied (R32). The flat check and
+``scripts/tile_skew.tcl`` then read the final stages' netlists and
+parasitics. The root delay of nine BUFx2 adds 171 ps at SS, and the tile's
+registers keep 0.565 of their SS latency at FF (210.7 of 372.9 ps) against
+0.546 before::
 
-==========================================  ===================  ==========
-                                            release 1.2 (REL5)   R30
-==========================================  ===================  ==========
-tiles whose skew moves over 10 ps           7 of 8               not run
-largest move, SS to FF                      -21.1 ps (tile 7)    not run
-links' hold cells                           680                  not run
-top's repair and hold buffers               9,652                not run
-final stage setup at SS / hold at FF, func  +31.1 / +9.9 ps      not run
-flat setup at SS / hold at FF               +31.0 / +5.6 ps      not run
-SRAM clock lead, least at FF / most at SS   67.4 / 164.0 ps      not run
-==========================================  ===================  ==========
+    SKEW u_tile1 move -12.2
+    SKEW u_tile2 move -4.4
+    SKEW u_tile6 move -19.3
+    tile_skew: FAIL, ... moved by more than 10 ps from SS to FF: u_tile1, u_tile4, u_tile5, u_tile6, u_tile7
+
+The final stage's branch means against group 0's::
+
+    branch group0 slow mean 753.9   fast mean 442.6
+    branch group1 slow mean 775.4   fast mean 462.6    +21.5 / +20.0 ps
+    branch group2 slow mean 761.7   fast mean 441.8     +7.8 / -0.8 ps
+    branch group3 slow mean 758.5   fast mean 430.0     +4.6 / -12.6 ps
+
+==========================================  ===================  ==================
+                                            release 1.2 (REL5)   trial (97fe271)
+==========================================  ===================  ==================
+tiles whose skew moves over 10 ps           7 of 8               5 of 8
+move, SS to FF, by tile                     -7.3 to -21.1 ps     -4.4 to -19.3 ps
+links' hold cells                           680                  776
+top's hold cells                            3,968                3,461
+top's repair and hold buffers               9,652                9,352
+final stage setup at SS / hold at FF, func  +31.1 / +9.9 ps      +36.7 / +7.1 ps
+flat setup at SS / hold at FF               +31.0 / +5.6 ps      +41.0 / +7.1 ps
+SRAM clock lead, least at FF / most at SS   67.4 / 164.0 ps      70.9 / 160.0 ps
+==========================================  ===================  ==================
+
+The aim is not met. Tiles 0, 2 and 3 now move by 4 to 8 ps, but tiles 1
+and 4 to 7 still move by 12 to 19 ps. The placement estimates that the
+padding balances on put groups 1 to 3 within 8 ps of group 0 at FF
+(``balanced branch`` lines of the clock tree stage), and the routed and
+extracted branches moved apart again: group 3's branch, which took three
+HB4xp67 at its root, is 12.6 ps early at FF on the final wires. Balancing
+on the routed branches, with buffers in place of the delay cells at the
+group roots, is the next step. The links' hold cells rose by 96 as the
+tiles moved later at FF against the top (top-to-tile paths need more), while
+the top's hold cells as a whole fell by 507.
 
 Unchecked
 ---------
 
-- The fix itself: no stage ran with it, so the balance proc is untested,
-  including the hand removal of a root cell that balances no better.
+- The padding ran once, in the integrated trial with the other changes of
+  release 1.3, so its own share of the change is not separated from that
+  of the tile's root buffers. The hand removal of a root cell that balances
+  no better prints nothing, so whether it ran in that trial is not known.
 - ``tile_skew.tcl`` takes functional mode only, the midpoint of early and
   late arrival, and each side's mean over its registers, not each path's
   own pair of registers. It ran once on release 1.2 (above) and three times

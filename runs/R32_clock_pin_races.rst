@@ -243,14 +243,18 @@ shift (harmless for the kit's models, which ignore them with the enable
 low), and a layout that differs from the RTL and the specification in shift,
 which equivalence, proved with ``scan_en`` at 0, cannot see.
 
-The fix, for the next layout, is in the scan step and not in the RTL:
-``scan_swap`` should leave the test enable of the clock gates that the
-``clock_gate`` wrapper instantiates (``*clock_gate.u_cell``, all 56 at the
-top and none in the tile) on their tie, and move only those that synthesis
-inferred. By the figures above the shift run would then lose nearly all of
-the SRAMs' 30.1 mW of internal power (an estimate; not run), and the
-timers' view of shift would match the cells. It changes the cluster from the scan stage on,
-so it waits for a release that rebuilds the layout.
+The fix is in the scan step and not in the RTL (commit ``63c1ee1``, in
+release 1.3): ``scan_swap`` leaves the test enable of a clock gate whose
+gated clock reaches only macros on its tie, and moves the others onto
+``scan_en``. A session of the layout tool on release 1.2's floorplans ran
+the new step: at the top all 56 gates kept their tie (5,150 flip-flops
+swapped), and in the tile all 622 gates took ``scan_en``, as before. The
+flat check now fails in shift mode if a clock reaches any SRAM clock pin;
+the integrated trial of release 1.3 (commit ``97fe271``) read none::
+
+    flat_timing: PASS, shift at slow (8 tiles, 32 SRAMs): setup 298.0 ps, hold 13.5 ps, no clock at the 56 SRAM clock pins
+
+The shift power and shift drop of release 1.3 are in REL6.
 
 Mode changes
 ------------
