@@ -432,6 +432,69 @@ Every run that decided something has a record here. Figures are the flow's own r
      - 0
      - 0 (deck)
      - layouts equal to REL3's (same final DEFs as REL4); hand-off passed, 27 files
+   * - R26
+     - tile
+     - flat check times joint inputs as sign-off's timer does; tile route setup margin 35 ps (trial on release 1.2's tile clock tree database)
+     - +48.2 (tile, sign-off), +34.8 (flat)
+     - 0
+     - +6.1 (tile, sign-off), +7.8 (flat)
+     - 0
+     - 0
+     - tile 4,724 repair and hold buffers, SLVT 2.8% (3.0%); flat check and tile session within 0.5 ps on the tile's paths
+   * - R27
+     - both
+     - tile views on OpenROAD's extraction; cluster stages again on them, ECO hold margin 9 ps (copies of release 1.2's stages)
+     - +32.9 (top), +80.2 (tile views), +32.9 (flat)
+     - 0
+     - +3.2 (top), +3.2 (flat)
+     - 0
+     - 0
+     - top 9,817 repair and hold buffers, 3,918 hold (3,968); model within -0.5 to +1.1 ps of flat at FF hold, 0 of 32 groups outside 5 ps (21 before); lead 66.5 to 167.0 ps
+   * - R28
+     - cluster
+     - power split from what each run states; shift variant counts the tile's shift power (release 1.2's layouts)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - workload 131.2 mW (tiles 53.97, SRAMs 14.87 + 52.80 added, top 9.56); shift 156.4 mW (148.1); shift drop 1.10% VDD, summed 1.79%
+   * - R29
+     - both
+     - crosstalk bound on release 1.2's sign-off runs: coupling doubled for late and removed for early arrivals
+     - -91.6 (tile), -84.2 (top), -183.2 (flat)
+     - -3,321.2 (tile), -3,739.5 (top), -38,222.4 (flat)
+     - -16.4 register to register (tile), -62.2 (top), -94.2 (flat)
+     - \-
+     - \-
+     - bound missed; no layout change
+   * - R30
+     - cluster
+     - flat skew of each tile to the top at SS and FF; tile branches padded at both corners, tile root delay in buffers (integrated trial at 97fe271)
+     - +36.7 (top), +41.0 (flat)
+     - 0
+     - +7.1 (top), +7.1 (flat)
+     - 0
+     - 0
+     - skew moves 4.4 to 19.3 ps (7.3 to 21.1), 5 tiles over 10 ps; links' hold cells 776 (680); top 9,352 repair and hold buffers, 3,461 hold
+   * - R31
+     - tile
+     - tree sink clusters for BUFx12 (147 tree cells, 229); power rise over release 1.1 split by cause (trial from the tree stage)
+     - +80.9 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0
+     - 4,604 repair and hold buffers; 6.640 mW (6.746)
+   * - R32
+     - cluster
+     - synthesis warnings on clock pins traced on release 1.2's netlists: safe in every mode; the SRAM gates' test enable on scan_en clocked the SRAMs in shift, fixed in the scan step
+     - +515.0 (SRAM gate enables)
+     - \-
+     - +177.7 (SRAM gate enables)
+     - \-
+     - \-
+     - 30.1 mW of SRAM clock power in shift in release 1.2
 
 Records
 -------
