@@ -88,3 +88,14 @@ crosstalk:
 	  --tile-views $(TILE_VIEWS) --threads $(REPORT_THREADS) --out $(BUILD)/crosstalk \
 	  $(if $(CROSSTALK_LOCK),--lock $(CROSSTALK_LOCK)) \
 	  --count-only $(BUILD)/tile/final.spef $(BUILD)/cluster/final.spef
+
+# Each tile's clock skew to the top's registers that it exchanges data with,
+# at SS and FF, flat on sign-off's netlists and parasitics. It fails where a
+# tile's skew moves by more than 10 ps between the corners, which five tiles
+# still do (R30), so it stands apart from the reports target.
+.PHONY: reports-skew
+reports-skew:
+	mkdir -p $(REPORTS)/skew
+	FLAT_LOG_DIR=$(REPORTS)/skew $(PNR_RUN) scripts/tile_skew.tcl > $(REPORTS)/skew/tile_skew.log 2>&1 \
+	  || { grep -E '^(SKEW|tile_skew)' $(REPORTS)/skew/tile_skew.log; exit 1; }
+	grep -E '^(SKEW|tile_skew)' $(REPORTS)/skew/tile_skew.log
