@@ -265,7 +265,7 @@ Clocks, resets and modes
 
 Phase group 0 holds the top, the ring domain in test mode, and tiles 0 and 1; group 1 tiles 2 and 3; group 2 tiles 4 and 5; group 3 tiles 6 and 7. A group's clock is ``clk``, or its scan clock when ``test_mode`` is high, through one ``clock_mux``; the ring domain's clock is ``ring_clk``, or ``scan_clk0`` in test mode. The five muxes stand together at the clock entry and everything after them is built and balanced as one tree in every mode, so capture-mode paths between groups see only the 10 ps that the chip allows between the scan clocks.
 
-The SRAMs stand in the tiles' notches but are clocked by the cluster. Each SRAM port's clock passes a clock gate that its own enable opens, so the macro sees a clock edge only in the cycles that read or write it: the macros' models charge their clock pins' energy on every edge, and the workload enables a port in 6 to 10% of the cycles. The gates of a tile's SRAMs are fed by a trunk of repeaters from a net of the tile's branch, through the channels and borders round the tiles, so that the SRAM clock pins lead the tile's registers within the window of the timing budgets below. The trunks are chosen on placement estimates when the tree is built; on the routed layout the ECO stage measures each tile's lead on extracted wires as the flat check counts it and, where it lies within 6 ps of the window's edges, changes the trunk's first repeater or moves it one or two buffers up the branch, then measures again on its own new wires and may change the first repeater once more. The tile's tree starts with about 170 ps of delay cells at SS, so that its clock pin is reached that much earlier and a trunk to the notch of a second-row tile, which opens away from the clock spine, still leads.
+The SRAMs stand in the tiles' notches but are clocked by the cluster. Each SRAM port's clock passes a clock gate that its own enable opens, so the macro sees a clock edge only in the cycles that read or write it: the macros' models charge their clock pins' energy on every edge, and the workload enables a port in 6 to 10% of the cycles. The gates of a tile's SRAMs are fed by a trunk of repeaters from a net of the tile's branch, through the channels and borders round the tiles, so that the SRAM clock pins lead the tile's registers within the window of the timing budgets below. The trunks are chosen on placement estimates when the tree is built; on the routed layout the ECO stage measures each tile's lead on extracted wires as the flat check counts it and, where it lies within 6 ps of the window's edges, changes the trunk's first repeater or moves it one or two buffers up the branch, then measures again on its own new wires and may change the first repeater once more. The tile's tree starts with about 170 ps of buffers at SS, so that its clock pin is reached that much earlier and a trunk to the notch of a second-row tile, which opens away from the clock spine, still leads. Buffers are used there rather than delay cells because they scale from SS to FF as the cluster's tree does.
 
 .. list-table::
    :header-rows: 1
