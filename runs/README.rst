@@ -495,6 +495,15 @@ Every run that decided something has a record here. Figures are the flow's own r
      - \-
      - \-
      - 30.1 mW of SRAM clock power in shift in release 1.2
+   * - REL6
+     - both
+     - release 1.3 at decdca4: one make signoff from a clean checkout (all 17 steps passed), make handoff and make reports in the same build; each missed its model check on one port or port group
+     - +38.8 (top), +61.7 (tile), +41.0 (flat)
+     - 0
+     - +7.1 (top), +7.7 (tile), +7.1 (flat)
+     - 0
+     - 0 (deck)
+     - 228,382 cells; top 9,352 repair and hold buffers, tile 4,603; IR 1.01%, summed 1.53%; 130.4 mW (shift 126.1)
 
 Records
 -------

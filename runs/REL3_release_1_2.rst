@@ -122,6 +122,8 @@ views give, the same in both modes::
     cluster         129.38   9.72  104.79  14.87     131.20   9.56  106.77  14.87
     cluster-shift   146.98   7.93  104.79  34.25     148.10   7.07  106.77  34.25
 
+The tiles' column holds the SRAMs' added 52.80 mW as well: the split script took the macros' figure less the SRAMs' rows as the tiles' (R28). The run counted the tiles at 53.97 mW and the SRAMs at 67.67.
+
 The top's own cells draw 0.16 mW less on the workload and 0.86 mW less in
 shift with 13,745 fewer buffers. The tile draws 0.25 mW more (3.8%) with
 885 fewer cells, and the tiles' share of the cluster run rises with it.

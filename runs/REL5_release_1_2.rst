@@ -73,6 +73,6 @@ Reports
 ``make reports`` gave the hold figures of REL3 (worst at FF: tile 7.9 ps in
 every mode; cluster 9.9 ps functional, 9.0 ps shift and capture; flat
 7.9 ps functional and shift; no violating end), the power split of REL3
-(cluster 131.20 mW = 9.56 + 106.77 + 14.87; shift 148.10 mW) and its
+(cluster 131.20 mW = 9.56 + 106.77 + 14.87, where the script took the SRAMs' added 52.80 mW as tiles' power, R28; shift 148.10 mW) and its
 buffer accounting (top 9,652, tile 4,724). The layout pictures and the
 drop map in ``doc/`` are drawn from this build.
