@@ -4,7 +4,7 @@ Malkoha-BCG is one cluster of a dataflow CFD and reservoir-simulation accelerato
 
 ![Cluster layout: the eight tiles as their L (grey), the SRAMs in the notches (magenta), flip-flops (red) and other cells (yellow) in the channels and borders](doc/layout.png)
 
-Every figure below comes from release 1.3, one `make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record` run from a clean checkout of commit `decdca4` (REL6 in [runs/](runs/README.rst)), with `make handoff` and `make reports` in the same build, and the layout pictures from its layouts, unless another run is named. **The tile is signed off** (`SIGNOFF PASS`). **The cluster is not signed off**: its sign-off is `SIGNOFF OPEN` with one open item, the macro check, which judges the SRAMs in the tiles' notches by the tiles' bounding boxes (a fault of the check, with `flow/check_floorplan.py` in its place); its other 28 checks pass, DRC and IR drop included, and every one of the project's own checks in `make signoff` passes. Two checks after it miss on one port each: the hand-off's model check and the tile model's comparison with the flat check (below). Later commits change only documents and records.
+Every figure below comes from release 1.3, one `make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record` run from a clean checkout of commit `decdca4` (REL6 in [runs/](runs/README.rst)), with `make handoff` and `make reports` in the same build, and the layout pictures from its layouts, unless another run is named. **The tile is signed off** (`SIGNOFF PASS`). **The cluster is not signed off**: its sign-off is `SIGNOFF OPEN` with one open item, the macro check, which judges the SRAMs in the tiles' notches by the tiles' bounding boxes (a fault of the check, with `flow/check_floorplan.py` in its place); its other 28 checks pass, DRC and IR drop included, and every one of the project's own checks in `make signoff` passes. Two checks after it miss on one port each: the hand-off's model check and the tile model's comparison with the flat check (below). Later commits change documents and records, and add the reports target `make reports-skew`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,10 +40,10 @@ Every figure below comes from release 1.3, one `make -k -j2 signoff THREADS=8 SI
 
 Release 1.3 is commit `decdca4`, built and run through sign-off by one `make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record` from a clean checkout in 142 minutes (REL6), all 17 steps passing; `make handoff THREADS=8`, `make reports THREADS=8` and `make doc-picture` followed in the same build. The hand-off wrote and checked its views but its model check failed on one port, and `make reports` failed on one port group of the tile model's comparison (below). The previous release is 1.2, commit `8814170` (REL5), and it still builds from its commit.
 
-Release 1.3 makes the figures that the chip reads agree with the flat design. The flat check times joint inputs one by one, as sign-off's timer does, and then reads the tiles' own paths as the tile's session does, so the tile's route stage keeps 35 ps of setup in hand instead of 80 (R26). The tile's block views carry OpenROAD's parasitics, and the model lies within 5 ps of the flat check on every port group, so the ECO keeps 9 ps of hold in hand instead of 11, and repairs hold once more where the SRAM trim's reroute takes an end under 7 ps (R27). The cluster's shift variant counts the tiles' shift power, and the power split takes each part from what the run states (R28). The SRAM clock gates keep their test enable tied low, as the specification gives, so the SRAMs see no clock edge in shift, which takes 30 mW off the shift power (R32). The tile's tree builds sink clusters for a BUFx12 (154 tree cells against 229) and its root delay of buffers (R30, R31), and the cluster pads the tiles' branches at SS and FF at once. A crosstalk bound (`make crosstalk`) and the flat skew of each tile (`make reports-skew`) are measured and missed (R29, R30).
+Release 1.3 makes the figures that the chip reads agree with the flat design. The flat check times joint inputs one by one, as sign-off's timer does, and then reads the tiles' own paths as the tile's session does, so the tile's route stage keeps 35 ps of setup in hand instead of 80 (R26). The tile's block views carry OpenROAD's parasitics, and the model lies within 5 ps of the flat check on 31 of 32 port groups, so the ECO keeps 9 ps of hold in hand instead of 11, and repairs hold once more where the SRAM trim's reroute takes an end under 7 ps (R27). The cluster's shift variant counts the tiles' shift power, and the power split takes each part from what the run states (R28). The SRAM clock gates keep their test enable tied low, as the specification gives, so the SRAMs see no clock edge in shift, which takes 30 mW off the shift power (R32). The tile's tree builds sink clusters for a BUFx12 (154 tree cells against 229) and its root delay of buffers (R30, R31), and the cluster pads the tiles' branches at SS and FF at once. A crosstalk bound (`make crosstalk`) and the flat skew of each tile (`make reports-skew`) are measured and missed (R29, R30).
 
 - **Tile: signed off** (`SIGNOFF PASS`, 27 items, every mode at SS, TT and FF), and its shift-power variant passes power and IR.
-- **Cluster: not signed off** (`SIGNOFF OPEN`: 28 items pass, macros open). Its shift-power variant passes power and IR, and every one of the project's own checks passes.
+- **Cluster: not signed off** (`SIGNOFF OPEN`: 28 items pass, macros open). Its shift-power variant passes power and IR, and every one of the project's own checks in `make signoff` passes.
 
 Open, in `signoff/pending` with its cause:
 
