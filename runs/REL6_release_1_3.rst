@@ -56,6 +56,8 @@ setup at SS, sign-off        tile +80.5, cluster +34.7 ps        tile +61.7, clu
 hold at FF, sign-off         tile +6.9, cluster +11.0 ps         tile +7.7, cluster +7.1 ps
 flat setup / hold            +31.0 / +5.6 ps                     +41.0 / +7.1 ps, every mode
 flat SRAM pin hold           +38.5 ps                            +44.3 ps
+worst setup within a tile    flat +46.8 (tiles 4, 6) to +80.2    flat +61.7 in all eight; sign-off
+                             against +80.5 at sign-off           of the tile +61.7
 SRAM clock lead              67.4 (FF) to 164.0 ps (SS)          70.9 (FF, tile 5) to 160.0 ps (SS, tile 6)
 SRAM clocks in shift         clocked at every edge               no clock at the 56 SRAM clock pins
 repair and hold buffers      top 9,652, tile 4,724               top 9,352, tile 4,603

@@ -12,7 +12,7 @@ Every figure below comes from release 1.3, one `make -k -j2 signoff THREADS=8 SI
 | hold, 8 ps uncertainty, every mode at SS, TT and FF | slack >= 0 (release aim +5 ps) | tile +7.7 ps; cluster +7.1 ps (sign-off) | REL6 |
 | test modes (shift, capture) | slack >= 0 | tile and cluster met at SS, TT and FF (sign-off) | REL6 |
 | flat timing across the hierarchy | slack >= 0 | setup +41.0 ps at SS, hold +7.1 ps at FF in every mode; hold at every SRAM pin +44.3 ps; no clock at the 56 SRAM clock pins in shift | REL6 |
-| tile's own paths, flat check against the tile's session | none (aim within 5 ps) | within 0.5 ps on the trial tile, joint inputs timed one by one as sign-off does | R26 |
+| tile's own paths, flat check against the tile's session | none (aim within 5 ps) | worst setup within each tile +61.7 ps flat in all eight, +61.7 ps at the tile's sign-off (joint inputs timed one by one as sign-off does, R26) | REL6 |
 | tile's timing model against the flat check at its pins | none (aim within 5 ps) | 31 of 32 port groups within 5 ps at SS and FF; the row chain's ready inputs up to 6.3 ps (`make reports-tile-model`); missed | REL6 |
 | SRAM clock lead over the tile's registers | 60 ps at FF to 170 ps at SS, 5 ps inside each | 70.9 ps at FF (tile 5) to 160.0 ps at SS (tile 6) in the flat check | REL6 |
 | each tile's clock skew to the top's link registers, SS to FF | none (aim: moves at most 10 ps) | moves 4.4 to 19.3 ps (7.3 to 21.1 in 1.2); five tiles over 10 ps; missed | R30 |
