@@ -116,7 +116,7 @@ Reports
 
 ``make reports`` passed its drop, hold, buffer and power reports and failed
 at the tile model's comparison with the flat check, on one of 32 port
-groups:
+groups::
 
     func     SS      hold   row_out in        8        164.0       159.7        +3.9       +6.3         +5.5  u_tile6/row_out_ready
     func     SS      setup  row_out in        8        461.5       467.2        -6.8       -3.9         -5.8  u_tile6/row_out_ready
@@ -134,9 +134,10 @@ so that setting is not its cause. Power split (``power_split.txt``)::
 
 Hold (``hold_report``): no violating end in any session, worst 7.1 ps at FF
 flat in every mode. ``make doc-picture`` drew the README's pictures from
-this build. ``make reports-skew`` is not part of ``make reports``; on these
-layouts it gives the figures of R30's trial, and the crosstalk bound was run
-on the tile alone (``crosstalk_bound.py --sessions tile``):
+this build. ``make reports-skew`` is not part of ``make reports``; its script gives
+the figures of R30's trial on this build (``tile_skew: FAIL``, five tiles
+move by more than 10 ps). The crosstalk bound was run on the tile alone
+(``crosstalk_bound.py --sessions tile``)::
 
     tile     func     slow   setup      -60.6    -1402.0       99        -133.4         -48.0 (-48.0)       -60.6       99
     tile     func     fast   hold       -35.8   -20329.9     1656                          -8.9 (1.7)       -16.5      235
@@ -147,8 +148,9 @@ Unchecked
 
 - The crosstalk bound's cluster and flat sessions were not run on this
   release (R29 has them on release 1.2).
-- ``make reports-skew`` was not run on the release build itself; its
-  figures come from the trial, whose layouts are the same.
+- ``make reports-skew`` came after the release commit; its script ran on
+  the release build's sign-off netlists and parasitics by hand and gave the
+  figures of R30's trial (moves of 4.4 to 19.3 ps, five tiles over 10 ps).
 - Clean-clone CI (``.ci/run`` with an empty HOME) passed at ``decdca4``:
   14 of 14 steps. Later commits change documents, records, the layout
   pictures, ``runs/signoff.csv``, the reports target ``reports-skew`` and
