@@ -136,18 +136,31 @@ Hold (``hold_report``): no violating end in any session, worst 7.1 ps at FF
 flat in every mode. ``make doc-picture`` drew the README's pictures from
 this build. ``make reports-skew`` is not part of ``make reports``; its script gives
 the figures of R30's trial on this build (``tile_skew: FAIL``, five tiles
-move by more than 10 ps). The crosstalk bound was run on the tile alone
-(``crosstalk_bound.py --sessions tile``)::
+move by more than 10 ps). The crosstalk bound was run on each level alone
+(``crosstalk_bound.py --sessions tile``, then ``--sessions cluster``), not
+flat::
 
     tile     func     slow   setup      -60.6    -1402.0       99        -133.4         -48.0 (-48.0)       -60.6       99
     tile     func     fast   hold       -35.8   -20329.9     1656                          -8.9 (1.7)       -16.5      235
     crosstalk_bound: FAIL, the bound misses in 4 of 6 sessions
+    cluster  func     slow   setup     -138.8    -4157.7      144        -143.9         -70.2 (-70.2)      -138.8       60
+    cluster  func     fast   hold       -58.7   -55817.4     2810                         -2.5 (-2.5)       -46.5     1679
+    cluster  shift    fast   hold       -66.0   -51742.6     1924                         -5.0 (-2.5)       -46.5      769
+    crosstalk_bound: FAIL, the bound misses in 4 of 6 sessions
+
+The columns are the bound, its total negative slack and failing ends, the
+bound without credit for the shared clock path, the bound with the same
+coupling on both sides of each check (register to register in brackets),
+and the register-to-register bound. Against release 1.2 (R29) the top's
+setup bound fell from -84.2 to -138.8 ps, and with the same coupling on
+both sides from -3.5 to -70.2 ps, while its hold bound moved from -62.2 to
+-58.7 ps (functional). The cause of the setup change was not traced.
 
 Unchecked
 ---------
 
-- The crosstalk bound's cluster and flat sessions were not run on this
-  release (R29 has them on release 1.2).
+- The crosstalk bound's flat sessions were not run on this release (R29
+  has them on release 1.2).
 - ``make reports-skew`` came after the release commit; its script ran on
   the release build's sign-off netlists and parasitics by hand and gave the
   figures of R30's trial (moves of 4.4 to 19.3 ps, five tiles over 10 ps).

@@ -16,7 +16,7 @@ Every figure below comes from release 1.3, one `make -k -j2 signoff THREADS=8 SI
 | tile's timing model against the flat check at its pins | none (aim within 5 ps) | 31 of 32 port groups within 5 ps at SS and FF; the row chain's ready inputs up to 6.3 ps (`make reports-tile-model`); missed | REL6 |
 | SRAM clock lead over the tile's registers | 60 ps at FF to 170 ps at SS, 5 ps inside each | 70.9 ps at FF (tile 5) to 160.0 ps at SS (tile 6) in the flat check | REL6 |
 | each tile's clock skew to the top's link registers, SS to FF | none (aim: moves at most 10 ps) | moves 4.4 to 19.3 ps (7.3 to 21.1 in 1.2); five tiles over 10 ps; missed | R30 |
-| crosstalk bound (coupling doubled late, removed early) | none (aim slack >= 0) | setup at SS: tile -60.6 ps (release 1.3), cluster -84.2, flat -183.2 (release 1.2); hold at FF: tile -35.8, cluster -62.2, flat -94.2; missed | R29, REL6 |
+| crosstalk bound (coupling doubled late, removed early) | none (aim slack >= 0) | setup at SS: tile -60.6 ps, cluster -138.8 (release 1.3), flat -183.2 (release 1.2); hold at FF: tile -43.4, cluster -66.0 (release 1.3), flat -94.2 (release 1.2); missed | R29, REL6 |
 | repair and hold buffers | top at most 14,000, tile fewer than 5,748 (release 1.3: no more than 1.2's) | top 9,352 (9,652 in 1.2), tile 4,603 (4,724) | REL6 |
 | issue cycles of one iteration, two lanes | at most 768 | 768, checked by the bench | REL6 |
 | reduction hop through a tile | at most 6 cycles | 5 | REL6 |
@@ -53,7 +53,7 @@ Missed aims and weak points, not open items:
 
 - The hand-off's model check finds the cluster's SS timing model 13.6 ps optimistic on the setup of `scan_out[18]` against its bound of 10 ps (297.1 ps in the layout, 310.6 ps in the model); the port's path ends in a slew buffer and an HB2xp67 port buffer, and the cause in the model was not found (REL6).
 - The tile's timing model reads the row chain's ready inputs (`row_out_ready`, 8 pins) up to 6.3 ps away from the flat check (hold at SS), against the 5 ps aim; the other 31 port groups lie within it, and the cause was not found (REL6).
-- The crosstalk bound misses at both levels and flat (R29): with the coupling doubled for late and removed for early arrivals, setup misses at SS and hold at FF by tens of picoseconds, mostly on the clock trees (20 to 53% of their wire capacitance is coupling) and on long data nets of small drivers. With the same coupling on both sides of a check the tile's setup still misses by 48 ps and its hold by 9 to 14 ps (release 1.3), the top's by 4 and 11 ps (release 1.2). No timing-window analysis was run, and the cluster and flat figures are release 1.2's.
+- The crosstalk bound misses at both levels and flat (R29): with the coupling doubled for late and removed for early arrivals, setup misses at SS and hold at FF by tens of picoseconds, mostly on the clock trees (20 to 53% of their wire capacitance is coupling) and on long data nets of small drivers. With the same coupling on both sides of a check, release 1.3 still misses setup by 48 ps in the tile and 70 ps at the top, and hold by 9 to 14 ps in the tile and 2.5 to 8 ps at the top. The top's setup bound fell from -84.2 ps in release 1.2 to -138.8 ps, and why was not traced. No timing-window analysis was run, and the flat figures are release 1.2's.
 - Five tiles' clock skew to the top's link registers still moves by 12 to 19 ps from SS to FF: the branches balanced on placement estimates move apart on the routed wires, and the links carry 776 hold cells against 680 in 1.2, while the top's hold cells fell from 3,968 to 3,461 (R30).
 - The flat check's joint-input timing slowed the FMA paths in four tile instances only; why those four was not found, and the flat run in sign-off's own timer was not made (R26).
 - The tile's tree stage swaps some 480 clock gates to SLVT in its setup repair, most of the tile's 0.15 mW over release 1.1 (6.65 against 6.50 mW); why was not traced (R31).
