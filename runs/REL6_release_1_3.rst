@@ -164,7 +164,7 @@ Unchecked
 - ``make reports-skew`` came after the release commit; its script ran on
   the release build's sign-off netlists and parasitics by hand and gave the
   figures of R30's trial (moves of 4.4 to 19.3 ps, five tiles over 10 ps).
-- Clean-clone CI (``.ci/run`` with an empty HOME) passed at ``decdca4``:
-  14 of 14 steps. Later commits change documents, records, the layout
+- Clean-clone CI (``.ci/run`` with an empty HOME) passed at ``decdca4``
+  and again at ``ed9c8c8``: 14 of 14 steps. Later commits change documents, records, the layout
   pictures, ``runs/signoff.csv``, the reports target ``reports-skew`` and
   the tools README.
