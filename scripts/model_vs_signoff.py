@@ -7,7 +7,9 @@ Compares the cluster's timing model with the layout's own port slacks in
 functional mode. PORTS is what scripts/port_slacks.tcl wrote for the corner
 and MODEL the Liberty view of the same corner. For every timed port the
 model's arc is read at the port's slews and load and turned into the slack
-that the chip would see under the same budget: setup and hold constraints of
+that the chip would see under the same budget (at an output, the load is the
+budget's plus the model pin's own capacitance, the block's wire behind the
+pin, which the chip's timer adds to the net's load as it does any pin's): setup and hold constraints of
 an input against its arrival at the port, and clock-to-output of an output
 against the time required there. The difference (model less layout, so
 positive where the model is optimistic) is tabled by port group and corner.
@@ -182,6 +184,16 @@ def model_arcs(path):
     arcs = {}
     for pin in pins:
         name = pin.arguments[0]
+        # The pin's own capacitance: on an output it stands for the block's
+        # wire behind the pin, the model's load axis counts it, and the chip's
+        # timer adds it to the load of the net that the pin drives.
+        capacitance = {}
+        for edge in ("rise", "fall"):
+            value = pin.attributes.get(f"{edge}_capacitance", pin.attributes.get("capacitance"))
+            try:
+                capacitance[edge] = float(value) if value is not None else None
+            except (TypeError, ValueError):
+                raise InputError(f"{path}: pin {name} has the {edge} capacitance {value!r}")
         for timing in pin.first("timing"):
             kind = timing.attributes.get("timing_type")
             if kind in ("setup_rising", "hold_rising"):
@@ -192,7 +204,7 @@ def model_arcs(path):
                 tables = ("cell_rise", "cell_fall")
             else:
                 continue
-            found = {"clock": timing.attributes.get("related_pin")}
+            found = {"clock": timing.attributes.get("related_pin"), "capacitance": capacitance}
             for edge, table in zip(("rise", "fall"), tables):
                 groups = timing.first(table)
                 if groups:
@@ -380,7 +392,10 @@ def compare(corner, ports, clocks, arcs, budgets, clock_settings, derates):
                     else:
                         model_slacks.append(arrival - value - hold_margin)
                 else:
-                    load = float(budget["load_ff"])
+                    if arc["capacitance"][edge] is None:
+                        problems.append(f"{corner}: the model gives output {name} no {edge} capacitance")
+                        continue
+                    load = float(budget["load_ff"]) + arc["capacitance"][edge]
                     value = arc[edge].lookup(input_net_transition=clock_slew, total_output_net_capacitance=load)
                     if kind == "late":
                         model_slacks.append(slack + arrival - value * derates["late"])

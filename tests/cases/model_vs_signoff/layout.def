@@ -1,0 +1,1 @@
+# stands for the layout file (README.rst beside it)
