@@ -152,6 +152,9 @@ estimate_parasitics -placement
 set before [scene_slacks]
 # Setup alone: hold is repaired once, on extracted wires (R25)
 repair_timing -setup -setup_margin 0
+# The repair places cells again: port buffers go back to their pins, as
+# buffer_ports' own cells where the repair sized them down (R35)
+pull_port_buffers 10.0 {INPUT BUFx2_ASAP7_75t_L OUTPUT BUFx4_ASAP7_75t_L}
 detailed_placement
 check_placement
 flow_step stage_checks {placement clocked power_grid}

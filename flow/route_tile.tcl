@@ -56,6 +56,7 @@ global_route -start_incremental
 repair_design_all_nets {scan_en test_mode} -slew_margin 15
 # Setup alone: hold is repaired once, below, on extracted wires (R25)
 repair_timing -setup -setup_margin 0
+pull_port_buffers 10.0
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -80,6 +81,7 @@ repair_design_all_nets {scan_en test_mode} -slew_margin 10
 set setup_margin 35.0
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 flow_step repair_missed_hold $hold_margin $setup_margin
+pull_port_buffers 10.0
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1

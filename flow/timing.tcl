@@ -80,6 +80,64 @@ proc repair_design_all_nets {ports args} {
   }
 }
 
+# Port buffers back at their pins. Setup repair before detailed routing
+# sizes all cells together and places them again, and drew port buffers
+# towards their loads: row_out_ready's stood 87 um from its pin at the end of
+# the tile's tree stage and left the pin 24 fF of the tile's wire, which the
+# tile's model lumps at the pin where the flat check sees it through the
+# wire's resistance (R35). A buffer or delay cell that is a signal port's
+# only cell and stands farther than LIMIT um from the pin goes back to the
+# nearest row point at the pin, for detailed_placement to legalise. RESTORE
+# gives, by direction (INPUT, OUTPUT), the cell that a moved delay cell
+# becomes again (buffer_ports' own), where no hold repair has sized it yet.
+# Returns the number of cells moved.
+proc pull_port_buffers {limit {restore {}}} {
+  set block [ord::get_db_block]
+  set moved 0
+  set resized 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set direction [$bterm getIoType]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $direction ni {INPUT OUTPUT}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|HB)} [$master getName]] || [$inst isFixed]} {
+      continue
+    }
+    # The port must be the buffer's input (an input port) or its output
+    if {($direction eq "INPUT") != [$iterm isInputSignal]} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set cell_box [$inst getBBox]
+    set cell_x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+    set cell_y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+    if {abs($cell_x - $pin_x) + abs($cell_y - $pin_y) <= [microns $limit]} {
+      continue
+    }
+    lassign [nearest_row_point $pin_x $pin_y] x y
+    set width [$master getWidth]
+    $inst setLocation [expr {$x - $width / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+    if {[dict exists $restore $direction] && [string match HB* [$master getName]]} {
+      replace_cell [$inst getName] [dict get $restore $direction]
+      incr resized
+    }
+  }
+  puts "port buffers: $moved moved back to their pins, $resized of them given their first cell again"
+  return $moved
+}
+
 # Worst setup and hold slack of each scene, as "setup_SCENE_ps" lines
 proc scene_slacks {} {
   set lines {}
