@@ -107,6 +107,13 @@ from = ["scan_in"]
 modes = ["func"]
 reason = "the scan inputs are false paths in functional mode: they reach only SI pins, which scan_en low keeps from capturing (the bench asserts scan_en low at every clk edge outside test mode)"
 
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the scan outputs are read only in the test modes, where the ring domain runs on scan_clk0 with its chain; chains are stitched by location, so a top chain can end on a ring-domain register, whose value the functional budget on scan_out then times against clk although the chip does not read it (integration notes, test)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
