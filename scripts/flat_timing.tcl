@@ -16,6 +16,8 @@
 #   FLAT_CLUSTER_SPEF     build/signoff/cluster/parasitics/{CORNER}.spef
 #                         ({CORNER} stands for SS at the slow corner, FF at the fast)
 #   FLAT_SDC              constraints/cluster_{MODE}.sdc
+#   FLAT_SIGNOFF_SDC      build/signoff/cluster/timing/{MODE}/{CORNER}/effective.sdc,
+#                         read only where the SDC calls at_mean_arrival
 #   FLAT_TOP, FLAT_TILE   bcg_cluster, bcg_tile
 #   FLAT_SRAM_TILE        regular expression whose group gives an SRAM's tile
 #                         from its instance name: u_(?:coef|vec)(\d)
@@ -137,52 +139,53 @@ foreach {reference tile_name} [regexp -all -inline {\[get_pins (u_tile\d+)/clk\]
 
 # Port budgets. The cluster's ports are registered at the top, and the
 # chip's integration times them against the cluster's timing model, whose
-# arcs count from the top's own port registers; sign-off, which sees the
-# tiles as blocks, counts the budgets from the mean clock arrival over the
-# top's registers. In the flat view the tiles' registers would join that
-# mean and move the reference by some 20 ps (C02), so the constraints'
-# at_mean_arrival is read here as the mean over the top's registers alone.
-set ::tile_prefixes [lmap instance $tile_cells { string cat [get_full_name $instance] / }]
-proc top_mean_arrival {clock} {
-  foreach other [all_clocks] {
-    set_propagated_clock $other
-  }
-  set arrivals {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    set inside 0
-    foreach prefix $::tile_prefixes {
-      if {[string first $prefix $name] == 0} {
-        set inside 1
-        break
+# arcs count from the top's own port registers. The constraints' budgets
+# count from a reference register that at_mean_arrival picks by the mean
+# clock arrival, and here they count from the register that sign-off picked
+# for the same mode and corner, read from its effective constraints. Picked
+# anew in the flat view, even over the top's registers alone, the reference
+# moved: at FF in the test modes a ring-domain register behind the ring
+# branch's delay cells, whose clock shares almost no path with the ports'
+# registers, and its OCV spread read every output's hold 22 ps short (R35).
+set signoff_sdc [setting FLAT_SIGNOFF_SDC build/signoff/cluster/timing/{MODE}/{CORNER}/effective.sdc]
+set signoff_sdc [string map [list \{MODE\} $mode \{CORNER\} $corner_name] $signoff_sdc]
+proc signoff_reference {clock} {
+  set channel [open [need_file $::signoff_sdc]]
+  set references {}
+  set bare 0
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^set_(input|output)_delay } $line]
+        || ![regexp {\-clock \[get_clocks \{?([^\]\}]+)\}?\]} $line -> named] || $named ne $clock} {
+      continue
+    }
+    if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+      if {$pin ni $references} {
+        lappend references $pin
       }
+    } else {
+      incr bare
     }
-    if {$inside} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
-      continue
-    }
-    sta::redirect_string_begin
-    report_arrival $pin
-    set text [sta::redirect_string_end]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      continue
-    }
-    lappend arrivals [list [expr {($early + $late) / 2.0}] $name]
   }
-  if {[llength $arrivals] == 0} {
-    finish FAIL "no register of the top is clocked by $clock, so its port budgets have no reference"
+  close $channel
+  if {[llength $references] > 1} {
+    finish FAIL "sign-off's constraints $::signoff_sdc count $clock's budgets from [llength $references] reference pins"
   }
-  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 0 }]] / [llength $arrivals]}]
-  set ranked [lsort -real -index 0 [lmap entry $arrivals { list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1] }]]
-  set reference [lindex $ranked 0 1]
-  puts [format "FLAT reference %s %s mean %.1f over %d top registers" $clock $reference $mean [llength $arrivals]]
-  return [list -clock $clock -reference_pin [get_pins $reference]]
+  if {[llength $references] == 0} {
+    if {$bare == 0} {
+      finish FAIL "sign-off's constraints $::signoff_sdc give no budget on $clock"
+    }
+    puts "FLAT reference $clock none, as in sign-off"
+    return [list -clock $clock]
+  }
+  set pin [get_pins -quiet [lindex $references 0]]
+  if {[llength $pin] != 1} {
+    finish FAIL "sign-off's reference pin [lindex $references 0] of $clock is not in the flat design"
+  }
+  puts "FLAT reference $clock [lindex $references 0] from sign-off"
+  return [list -clock $clock -reference_pin $pin]
 }
 set calls [regexp -all {\[at_mean_arrival } $text]
-set text [string map {{[at_mean_arrival } {[top_mean_arrival }} $text]
+set text [string map {{[at_mean_arrival } {[signoff_reference }} $text]
 puts "FLAT $mode $corner budget_references $calls"
 set flat_sdc [file join [setting FLAT_LOG_DIR build/flat_timing] flat_$mode.sdc]
 set channel [open $flat_sdc w]

@@ -76,3 +76,22 @@ def test_tile_parasitics_without_a_net_fail(run, tmp_path):
     result = run("tools/flat_timing.sh", "func", environment=environment(tmp_path))
     assert result.code == 1
     assert "drivers without parasitics" in result.output
+
+
+def test_budgets_count_from_the_reference_that_signoff_picked(run, tmp_path):
+    make_case(tmp_path)
+    sdc = tmp_path / "cluster_func.sdc"
+    sdc.write_text(sdc.read_text().replace("set_output_delay 50 -clock clk", "set_output_delay 50 {*}[at_mean_arrival clk]"))
+    for corner in ("SS", "FF"):
+        (tmp_path / f"effective_func_{corner}.sdc").write_text(
+            "set_output_delay 0.050000 -clock [get_clocks {clk}] -add_delay "
+            "-reference_pin [get_pins {u_tile0/launch_reg/CLK}] [get_ports {q[0]}]\n")
+    settings = {**environment(tmp_path), "FLAT_SIGNOFF_SDC": f"{tmp_path}/effective_{{MODE}}_{{CORNER}}.sdc"}
+    result = run("tools/flat_timing.sh", "func", environment=settings)
+    assert result.code == 0, result.output
+    log = (tmp_path / "logs" / "func-fast.log").read_text()
+    assert "FLAT reference clk u_tile0/launch_reg/CLK from sign-off" in log
+    (tmp_path / "effective_func_FF.sdc").unlink()
+    result = run("tools/flat_timing.sh", "func", environment=settings)
+    assert result.code == 1, result.output
+    assert f"flat_timing: FAIL, {tmp_path}/effective_func_FF.sdc does not exist" in result.output
