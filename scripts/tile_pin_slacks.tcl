@@ -192,8 +192,21 @@ foreach tile $tiles {
       }
       set ends {}
       foreach leaf [get_pins -quiet -of_objects $net] {
-        if {[get_property $leaf direction] eq "input" && ![get_property $leaf is_hierarchical]} {
+        if {[get_property $leaf direction] ne "input"} {
+          continue
+        }
+        if {![get_property $leaf is_hierarchical]} {
           lappend ends $leaf
+          continue
+        }
+        # An output that drives another tile's input without a cell between
+        # (a chain link between tiles) ends at that tile's cells
+        if {$direction eq "output" && [get_full_name [get_cells -of_objects $leaf]] ne $instance} {
+          foreach inner [get_pins -quiet -of_objects [[$leaf term] net]] {
+            if {[get_property $inner direction] eq "input" && ![get_property $inner is_hierarchical]} {
+              lappend ends $inner
+            }
+          }
         }
       }
       if {$direction eq "output"} {
