@@ -1,0 +1,91 @@
+REL7: Release 1.4, a first run that failed and what it found
+============================================================
+
+Release 1.4 brings the hand-off's model check and the tile model's
+comparison to a pass (R35). Its first build was commit ``0d91aab``, cloned
+into an empty folder beside a copy of the project's lock, and run as every
+release is::
+
+    make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record
+    make handoff THREADS=8
+    make reports THREADS=8
+    make doc-picture
+
+``make signoff`` ran from 09:45 to 12:12 UTC and failed two of its 17 steps.
+``make handoff`` passed, its model check included. ``make reports`` failed
+the tile model's comparison. The run is not a release. Three faults were
+found, and each was mended before the second run.
+
+First run
+---------
+
+::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL cluster (not signed off): 27 passed; failed: crossings; open: macros; not applicable: frozen, antenna, rebuilt, faults, record
+    make signoff: 17 steps, failed: own-cluster-flat-timing signoff-cluster
+    model_vs_signoff: PASS, 56 port groups compared at 2 corners, the model within 10 ps of optimism everywhere
+    tile_model_vs_flat: FAIL, 114 problems
+
+The tile signed off with setup +63.1 ps and hold +7.8 ps, as in the R35
+trial. The cluster's setup was +43.4 ps and hold +8.4 ps at sign-off. The
+hand-off's model lay within -1.7 to +2.2 ps of the layout on every port.
+
+**A chain ending on a ring-domain register.** The chains at the top are
+stitched by location, and with the new tile views the cluster's placement
+put ``u_ring_node.u_status.copy_state[0]`` (``ring_clk``) at the end of the
+chain that leaves at ``scan_out[19]``. Sign-off's crossing check found an
+unlisted crossing into that port, which the functional budget times
+against ``clk``::
+
+    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ring_node.u_status.copy_state[0] (ring_clk) to scan_out[19] (clk)
+
+The scan outputs are read only in the test modes, where the ring domain
+runs on ``scan_clk0`` with its chain. ``signoff/cluster.toml`` now lists
+every ring-domain register into ``scan_out`` as a functional-mode crossing
+of scheme ``other``, so that a new chain order cannot make the entry stale,
+and the integration notes say that the scan outputs are not read in
+functional mode. A crossing check alone (``--only crossings``) on this
+run's layout then passed 10 of 10 items.
+
+**The test modes' budget reference.** The flat check read hold at FF in
+shift and capture 22.4 ps short, on the cluster's outputs::
+
+    flat_timing: FAIL, shift at fast (8 tiles, 32 SRAMs): setup 631.2 ps, hold -22.4 ps, no clock at the 56 SRAM clock pins; missed: hold
+    Endpoint: halo_e0_tx_data[14] (output port clocked by scan_clk0)
+                     465.5  465.5   clock network delay (propagated)
+                      -2.2  471.3   clock reconvergence pessimism
+                            471.3 ^ u_ring_node.u_write.held_address[1]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+In the test modes ``at_mean_arrival scan_clk0`` takes the mean over every
+register on ``scan_clk0``, the ring domain's among them. At FF it picked
+``u_ring_node.u_write.held_address[1]``, in sign-off and in the flat check
+alike. That register's clock comes through the ring branch's delay cells
+and shares 2.2 ps of path with the port registers, so the hold check at an
+output sets the reference's late arrival (465.5 ps) against the launch's
+early one (386.7 ps). Sign-off's facts read the same port at +42.1 ps
+against the same reference, so the two timers take the reference's
+arrival differently; which arrival sign-off's timer takes was not traced. The budgets of phase 0 in
+``constraints/cluster_shift.sdc`` and ``cluster_capture.sdc`` now count from
+one of the top's link registers, the one that the functional mode's mean
+picked at every corner of this run. The flat check in shift and capture at
+FF, on this run's layout with the new constraints, read hold +7.8 ps.
+
+The flat check also picked its own reference for ``at_mean_arrival``, over
+the top's registers in its one-corner session. It now reads sign-off's
+effective constraints for the mode and corner and counts from the same
+reference pin (``scripts/flat_timing.tcl``, with a test).
+
+**Chain links between tiles without a cell.** With the tiles' scan ports
+buffered at their pins, some chain links between tiles had no hold cell at
+the top, and ``scripts/tile_pin_slacks.tcl`` found no end beyond 19
+``scan_out`` pins of tiles 2, 5, 6 and 7 in the flat sessions, which the
+comparison failed as timed through the model only. A tile output that
+drives another tile's input directly now ends at that tile's cells. On this
+run's data the comparison passed, every group within -2.2 to +2.1 ps.
+
+Second run
+----------
+
+Commit ``4313860`` holds the three fixes. It was cloned and run in the same
+way from 12:53 UTC.
