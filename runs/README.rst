@@ -504,6 +504,42 @@ Every run that decided something has a record here. Figures are the flow's own r
      - 0
      - 0 (deck)
      - 228,382 cells; top 9,352 repair and hold buffers, tile 4,603; IR 1.01%, summed 1.53%; 130.4 mW (shift 126.1)
+   * - R33
+     - cluster
+     - the tiles' SS-to-FF skew traced on release 1.3's sign-off run; an ECO trim of the group roots on extracted wires trialled, not merged
+     - +36.5 (final stage, trial)
+     - \-
+     - +7.3 (final stage, trial)
+     - \-
+     - \-
+     - largest move -5.3 ps by the ECO's estimate (flat not run); top hold cells 3,830 against 3,461
+   * - R34
+     - cluster
+     - analysis of release 1.2 and 1.3 sign-off runs (no layout): the crosstalk setup bound fell on the broadcast trees into tiles 3 to 5
+     - -84.2 to -138.8 (bound)
+     - \-
+     - \-
+     - \-
+     - \-
+     - failing ends 107 to 143
+   * - R35
+     - both
+     - the model check counts an output pin's own capacitance; the tile's port buffers back at their pins (tile trial on release 1.3's layouts)
+     - +63.1 (tile sign-off, trial)
+     - 0
+     - +7.8 (tile sign-off, trial)
+     - 0
+     - 0 (deck)
+     - tile model within 2.2 ps of flat on all 32 groups; hand-off model within 1.9 ps on outputs
+   * - REL7
+     - both
+     - release 1.4, first run at 0d91aab: crossings, the flat check's hold in the test modes and the tile model comparison failed; fixed at 4313860
+     - +43.4 (top), +63.1 (tile)
+     - 0
+     - +8.4 (top), +7.8 (tile), -22.4 (flat, test modes at FF)
+     - 0
+     - 0 (deck)
+     - not a release
 
 Records
 -------
