@@ -4,7 +4,7 @@ Malkoha-BCG is one cluster of a dataflow CFD and reservoir-simulation accelerato
 
 ![Cluster layout: the eight tiles as their L (grey), the SRAMs in the notches (magenta), flip-flops (red) and other cells (yellow) in the channels and borders](doc/layout.png)
 
-Every figure below comes from release 1.3, one `make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record` run from a clean checkout of commit `decdca4` (REL6 in [runs/](runs/README.rst)), with `make handoff` and `make reports` in the same build, and the layout pictures from its layouts, unless another run is named. **The tile is signed off** (`SIGNOFF PASS`). **The cluster is not signed off**: its sign-off is `SIGNOFF OPEN` with one open item, the macro check, which judges the SRAMs in the tiles' notches by the tiles' bounding boxes (a fault of the check, with `flow/check_floorplan.py` in its place); its other 28 checks pass, DRC and IR drop included, and every one of the project's own checks in `make signoff` passes. Two checks after it miss on one port each: the hand-off's model check and the tile model's comparison with the flat check (below). Later commits change documents and records, and add the reports target `make reports-skew`.
+Every figure below comes from release 1.3, one `make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record` run from a clean checkout of commit `decdca4` (REL6 in [runs/](runs/README.rst)), with `make handoff` and `make reports` in the same build, and the layout pictures from its layouts, unless another run is named. **The tile is signed off** (`SIGNOFF PASS`). **The cluster is not signed off**: its sign-off is `SIGNOFF OPEN` with one open item, the macro check, which judges the SRAMs in the tiles' notches by the tiles' bounding boxes (a fault of the check, with `flow/check_floorplan.py` in its place); its other 28 checks pass, DRC and IR drop included, and every one of the project's own checks in `make signoff` passes. Two checks after it missed on one port each, the hand-off's model check and the tile model's comparison with the flat check; later commits mend both (R35). Release 1.4's first run at `0d91aab` failed three other checks, mended since (REL7).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -51,10 +51,10 @@ Open, in `signoff/pending` with its cause:
 
 Missed aims and weak points, not open items:
 
-- The hand-off's model check finds the cluster's SS timing model 13.6 ps optimistic on the setup of `scan_out[18]` against its bound of 10 ps (297.1 ps in the layout, 310.6 ps in the model); the port's path ends in a slew buffer and an HB2xp67 port buffer, and the cause in the model was not found (REL6).
-- The tile's timing model reads the row chain's ready inputs (`row_out_ready`, 8 pins) up to 6.3 ps away from the flat check (hold at SS), against the 5 ps aim; the other 31 port groups lie within it, and the cause was not found (REL6).
-- The crosstalk bound misses at both levels and flat (R29): with the coupling doubled for late and removed for early arrivals, setup misses at SS and hold at FF by tens of picoseconds, mostly on the clock trees (20 to 53% of their wire capacitance is coupling) and on long data nets of small drivers. With the same coupling on both sides of a check, release 1.3 still misses setup by 48 ps in the tile and 70 ps at the top, and hold by 9 to 14 ps in the tile and 2.5 to 8 ps at the top. The top's setup bound fell from -84.2 ps in release 1.2 to -138.8 ps, and why was not traced. No timing-window analysis was run, and the flat figures are release 1.2's.
-- Five tiles' clock skew to the top's link registers still moves by 12 to 19 ps from SS to FF: the branches balanced on placement estimates move apart on the routed wires, and the links carry 776 hold cells against 680 in 1.2, while the top's hold cells fell from 3,968 to 3,461 (R30).
+- The hand-off's model check found the cluster's SS timing model 13.6 ps optimistic on the setup of `scan_out[18]` (REL6). The check read the model's arcs at the budget's load and left out the output pin's own capacitance, which the model gives for the wire behind the pin and the chip's timer adds. Mended after release 1.3, the check passes on release 1.3's data and on release 1.4's first run, every output within 1.9 ps (R35, REL7).
+- The tile's timing model read the row chain's ready inputs (`row_out_ready`) up to 6.8 ps away from the flat check (REL6). Their port buffer stood 87 um from the pin, moved there by the tree stage's setup repair, and the model lumps the 24 fF of wire at the pin. The tile's port buffers now go back to their pins after each setup repair; in a trial and in release 1.4's first run the model lies within 2.2 ps of the flat check on all 32 groups (R35, REL7).
+- The crosstalk bound misses at both levels and flat (R29): with the coupling doubled for late and removed for early arrivals, setup misses at SS and hold at FF by tens of picoseconds, mostly on the clock trees (20 to 53% of their wire capacitance is coupling) and on long data nets of small drivers. With the same coupling on both sides of a check, release 1.3 still misses setup by 48 ps in the tile and 70 ps at the top, and hold by 9 to 14 ps in the tile and 2.5 to 8 ps at the top. The top's setup bound fell from -84.2 ps in release 1.2 to -138.8 ps on the broadcast trees from the scalar and stream units into tiles 3 to 5, longer in 1.3 as the scalar unit was placed further west; double spacing on those nets would clear them by the bound's own estimate, and was not built (R34). No timing-window analysis was run, and the flat figures are release 1.2's.
+- Five tiles' clock skew to the top's link registers still moves by 12 to 19 ps from SS to FF: the branches balanced on placement estimates move apart on the routed wires, and the links carry 776 hold cells against 680 in 1.2, while the top's hold cells fell from 3,968 to 3,461 (R30). The move follows the imbalance at SS in cell delay against wire (tile 6's side has 29 ps more cell delay at SS than the top's side, and cells keep 0.54 to 0.57 of their SS delay at FF while wires keep all of it); an ECO trim of the group roots on extracted wires brought every estimated move under 5.3 ps in a trial, at 369 more hold cells, and was not merged (R33).
 - The flat check's joint-input timing slowed the FMA paths in four tile instances only; why those four was not found, and the flat run in sign-off's own timer was not made (R26).
 - The tile's tree stage swaps some 480 clock gates to SLVT in its setup repair, most of the tile's 0.15 mW over release 1.1 (6.65 against 6.50 mW); why was not traced (R31).
 - The load and scalar broadcasts and the unload and status returns keep repair's buffers (a buffer every 63 um against a derived optimum of 137 to 190 um on the upper layers); planned trunks were not built (R25).
