@@ -28,6 +28,10 @@ source /opt/signoff/sdc.tcl
 # 22 ps short (R35). This register is the one that the functional mode's
 # mean picked in that run at every corner.
 set phase0 [list -clock scan_clk0 -reference_pin [get_pins {g_halo[6].g_side[3].g_inner.u_link.out_data[9]$_DFF_P_/CLK}]]
+# at_mean_arrival propagated the clocks once the tree is built; so do we
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 # Phase 3 clocks no register of the top, only tiles 6 and 7, and sign-off
 # counts no macro as a sink of the tree: there at_mean_arrival gives the bare
 # clock, and the strings' budget started at the port's edge, 0.5 ns ahead of
