@@ -88,4 +88,22 @@ Second run
 ----------
 
 Commit ``4313860`` holds the three fixes. It was cloned and run in the same
-way from 12:53 UTC.
+way from 12:53 UTC, and was stopped once the cluster's final stage had
+failed::
+
+    hold_capture_fast_ps -11.9
+    Check hold: fail, 1516 end(s) miss hold on extracted wires; the worst slack is -11.9404 ps
+
+The worst ends were the SRAMs' write data from the tiles, timed with the
+clock ideal (``clock network delay (ideal)``, -198.2 ps at the tile's clock
+pin). ``at_mean_arrival`` sets every clock propagated once the tree is
+built, and the test modes' constraints had relied on that without saying
+so; with phase 0 counted from a named register, capture mode stayed ideal
+in the layout stages (shift mode's hold happened to pass). Both test
+modes' constraints now set the clocks propagated themselves once the tree
+is built (commit ``7e8e905``).
+
+Third run
+---------
+
+Commit ``7e8e905`` was cloned and run in the same way from 13:39 UTC.
