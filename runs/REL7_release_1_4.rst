@@ -107,3 +107,23 @@ Third run
 ---------
 
 Commit ``7e8e905`` was cloned and run in the same way from 13:39 UTC.
+Its cluster's final stage passed (setup +38.8 ps, hold +9.1 ps in
+functional and shift mode and +7.3 ps in capture at FF), and its final DEF
+equals that of a trial of the same commit on the second run's build. The
+flat check of that trial, in shift and capture at FF on the final stage's
+netlist and parasitics, read hold +7.8 ps in both.
+
+::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN cluster (not signed off): 28 passed; open: macros; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ===================  ===================
+figure (sign-off)                      release 1.3 (REL6)   release 1.4
+=====================================  ===================  ===================
+tile setup at SS / hold at FF          +61.7 / +7.7 ps      +63.1 / +7.8 ps
+cluster setup at SS / hold at FF       +38.8 / +7.1 ps      +42.8 / +9.1 ps
+tile / top placed cells                25,066 / 27,854      25,080 / 27,991
+tile power / cluster power             6.646 / 130.41 mW    6.654 / 130.42 mW
+tile / cluster IR drop                 0.22 / 1.01%         0.22 / 1.01%
+=====================================  ===================  ===================

@@ -7,19 +7,19 @@ cluster,bench_power_from_ns,6018
 cluster,bench_power_to_ns,12007
 cluster,bench_shift_from_ns,607
 cluster,bench_shift_to_ns,2107
-cluster,cell_area_um2,3861.76
+cluster,cell_area_um2,3892.67
 cluster,core_area_um2,103658
 cluster,die_area_um2,103658
-cluster,excepted_endpoints,4847
+cluster,excepted_endpoints,4819
 cluster,exceptions,18
-cluster,hold_slack_ns,0.007103
+cluster,hold_slack_ns,0.009091
 cluster,max_delays_ns,7.222
 cluster,period_ns,1.111
-cluster,power_mw,130.414
-cluster,setup_slack_ns,0.038763
+cluster,power_mw,130.425
+cluster,setup_slack_ns,0.042765
 cluster,synth_cells,17927
 cluster,timed_endpoints,56690
-cluster,wire_length_um,555499
+cluster,wire_length_um,549641
 cluster-shift,power_mw,126.125
 tile,bench_allreduce_cycles,22
 tile,bench_hop_cycles,5
@@ -29,16 +29,16 @@ tile,bench_power_from_ns,6018
 tile,bench_power_to_ns,12007
 tile,bench_shift_from_ns,607
 tile,bench_shift_to_ns,2107
-tile,cell_area_um2,4062.38
+tile,cell_area_um2,4065.68
 tile,core_area_um2,9951.72
 tile,die_area_um2,9951.72
 tile,excepted_endpoints,0
 tile,exceptions,6
-tile,hold_slack_ns,0.00773
+tile,hold_slack_ns,0.007804
 tile,period_ns,1.111
-tile,power_mw,6.64566
-tile,setup_slack_ns,0.061683
+tile,power_mw,6.65425
+tile,setup_slack_ns,0.063107
 tile,synth_cells,20319
 tile,timed_endpoints,36630
-tile,wire_length_um,226967
-tile-shift,power_mw,7.76533
+tile,wire_length_um,226752
+tile-shift,power_mw,7.79898

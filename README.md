@@ -36,6 +36,12 @@ Every figure below comes from release 1.3, one `make -k -j2 signoff THREADS=8 SI
 | die area at RTL freeze | tile 9,952 um2, cluster 103,659 um2 | 9,951.7 and 103,658.4 um2 | REL6 |
 | power at TT, functional workload (shift run) | none | tile 6.65 mW (7.77); cluster 130.4 mW (126.1): top's own cells 9.58 (7.08), tiles 53.17 (62.12), SRAMs 14.87 from their models (4.12) and 52.80 added (52.80) | REL6 |
 
+## Release 1.4
+
+Release 1.4 is commit `7e8e905`, built from a clean checkout by one `make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record` started at 13:39 UTC (REL7, third run). Its sign-off verdicts are **tile `SIGNOFF PASS`** (27 items; setup +63.1 ps, hold +7.8 ps, 25,080 cells, 6.65 mW, IR 0.22%) and **cluster `SIGNOFF OPEN`** with `cluster:macros` alone (28 items pass; setup +42.8 ps at SS, hold +9.1 ps at FF in every mode, 27,991 cells at the top, 130.4 mW, IR 1.01%). REL7 gives the rest of the run as far as it was read. The target table above keeps release 1.3's figures.
+
+Release 1.4 mends both model checks that release 1.3 missed (R35). The hand-off's model check now counts an output pin's own capacitance, and the tile's port buffers go back to their pins after each setup repair, so the tile's model lies within 2.2 ps of the flat check. Its first run (`0d91aab`) found three faults, each mended (REL7). A top chain ended on a ring-domain register, now a listed functional-mode crossing into `scan_out`. The test modes' budgets counted from a ring-domain register at FF, and now count from a link register. The tile model's comparison found no end past a tile output that drives another tile directly. A second run stopped at the cluster's final stage, since the test modes' constraints had left the clocks ideal once they no longer called `at_mean_arrival`.
+
 ## Release 1.3
 
 Release 1.3 is commit `decdca4`, built and run through sign-off by one `make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record` from a clean checkout in 142 minutes (REL6), all 17 steps passing; `make handoff THREADS=8`, `make reports THREADS=8` and `make doc-picture` followed in the same build. The hand-off wrote and checked its views but its model check failed on one port, and `make reports` failed on one port group of the tile model's comparison (below). The previous release is 1.2, commit `8814170` (REL5), and it still builds from its commit.
