@@ -4,7 +4,7 @@ Malkoha-BCG is one cluster of a dataflow CFD and reservoir-simulation accelerato
 
 ![Cluster layout: the eight tiles as their L (grey), the SRAMs in the notches (magenta), flip-flops (red) and other cells (yellow) in the channels and borders](doc/layout.png)
 
-Every figure below comes from release 1.3, one `make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record` run from a clean checkout of commit `decdca4` (REL6 in [runs/](runs/README.rst)), with `make handoff` and `make reports` in the same build, and the layout pictures from its layouts, unless another run is named. **The tile is signed off** (`SIGNOFF PASS`). **The cluster is not signed off**: its sign-off is `SIGNOFF OPEN` with one open item, the macro check, which judges the SRAMs in the tiles' notches by the tiles' bounding boxes (a fault of the check, with `flow/check_floorplan.py` in its place); its other 28 checks pass, DRC and IR drop included, and every one of the project's own checks in `make signoff` passes. Two checks after it missed on one port each, the hand-off's model check and the tile model's comparison with the flat check; later commits mend both (R35). Release 1.4's first run at `0d91aab` failed three other checks, mended since (REL7).
+Every figure below comes from release 1.3, one `make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record` run from a clean checkout of commit `decdca4` (REL6 in [runs/](runs/README.rst)), with `make handoff` and `make reports` in the same build, and the layout pictures from its layouts, unless another run is named. **The tile is signed off** (`SIGNOFF PASS`). **The cluster is not signed off**: its sign-off is `SIGNOFF OPEN` with one open item, the macro check, which judges the SRAMs in the tiles' notches by the tiles' bounding boxes (a fault of the check, with `flow/check_floorplan.py` in its place); its other 28 checks pass, DRC and IR drop included, and every one of the project's own checks in `make signoff` passes. Two checks after it missed on one port each, the hand-off's model check and the tile model's comparison with the flat check; later commits mend both (R35). Release 1.4 (commit `7e8e905`, its own section below) signs off the tile and leaves the cluster open on the macro check alone.
 
 | target | limit | measured | run |
 |---|---|---|---|
