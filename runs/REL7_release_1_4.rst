@@ -127,3 +127,13 @@ tile / top placed cells                25,066 / 27,854      25,080 / 27,991
 tile power / cluster power             6.646 / 130.41 mW    6.654 / 130.42 mW
 tile / cluster IR drop                 0.22 / 1.01%         0.22 / 1.01%
 =====================================  ===================  ===================
+
+Both shift variants passed power and IR, and ``make signoff`` ended at
+15:59 UTC after 140 minutes::
+
+    flat_timing: PASS, func at slow (8 tiles, 32 SRAMs): setup 43.7 ps, hold 22.4 ps, greatest SRAM clock lead 157.6 ps
+    flat_timing: PASS, capture at fast (8 tiles, 32 SRAMs): setup 2565.4 ps, hold 7.8 ps, SRAM hold 38.4 ps, least SRAM clock lead 67.2 ps
+    flat_timing: PASS, 6 sessions (modes func shift capture at the slow and fast corners) met
+    make signoff: all 17 steps passed
+
+``make handoff`` and ``make reports`` followed in the same build.

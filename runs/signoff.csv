@@ -20,7 +20,7 @@ cluster,setup_slack_ns,0.042765
 cluster,synth_cells,17927
 cluster,timed_endpoints,56690
 cluster,wire_length_um,549641
-cluster-shift,power_mw,126.125
+cluster-shift,power_mw,126.383
 tile,bench_allreduce_cycles,22
 tile,bench_hop_cycles,5
 tile,bench_issue_cycles,768
