@@ -136,4 +136,11 @@ Both shift variants passed power and IR, and ``make signoff`` ended at
     flat_timing: PASS, 6 sessions (modes func shift capture at the slow and fast corners) met
     make signoff: all 17 steps passed
 
-``make handoff`` and ``make reports`` followed in the same build.
+``make handoff`` and ``make reports`` followed in the same build, and both
+passed::
+
+    model_vs_signoff: PASS, 56 port groups compared at 2 corners, the model within 10 ps of optimism everywhere
+    tile_model_vs_flat: PASS, 192 group checks in 3 sessions, 0 groups outside 5 ps and listed
+
+Not rerun on this build: ``make crosstalk`` and ``make reports-skew``. Their
+figures stay those of R29, R30, R33 and R34.

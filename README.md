@@ -38,7 +38,7 @@ Every figure below comes from release 1.3, one `make -k -j2 signoff THREADS=8 SI
 
 ## Release 1.4
 
-Release 1.4 is commit `7e8e905`, built from a clean checkout by one `make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record` started at 13:39 UTC (REL7, third run). Its sign-off verdicts are **tile `SIGNOFF PASS`** (27 items; setup +63.1 ps, hold +7.8 ps, 25,080 cells, 6.65 mW, IR 0.22%) and **cluster `SIGNOFF OPEN`** with `cluster:macros` alone (28 items pass; setup +42.8 ps at SS, hold +9.1 ps at FF in every mode, 27,991 cells at the top, 130.4 mW, IR 1.01%). Both shift variants pass power and IR, and `make signoff` passed all 17 steps in 140 minutes, among them the flat check (setup +43.7 ps at SS, hold +7.8 ps at FF in every mode, SRAM clock lead 67.2 to 157.6 ps). REL7 says how far `make handoff` and `make reports` had run when it was written. The target table above keeps release 1.3's figures.
+Release 1.4 is commit `7e8e905`, built from a clean checkout by one `make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record` started at 13:39 UTC (REL7, third run). Its sign-off verdicts are **tile `SIGNOFF PASS`** (27 items; setup +63.1 ps, hold +7.8 ps, 25,080 cells, 6.65 mW, IR 0.22%) and **cluster `SIGNOFF OPEN`** with `cluster:macros` alone (28 items pass; setup +42.8 ps at SS, hold +9.1 ps at FF in every mode, 27,991 cells at the top, 130.4 mW, IR 1.01%). Both shift variants pass power and IR, and `make signoff` passed all 17 steps in 140 minutes, among them the flat check (setup +43.7 ps at SS, hold +7.8 ps at FF in every mode, SRAM clock lead 67.2 to 157.6 ps). `make handoff` then passed with the model check (every port within 10 ps), and `make reports` passed with the tile model within 5 ps of the flat check on all 32 port groups. The layout pictures are this run's. The target table above keeps release 1.3's figures.
 
 Release 1.4 mends both model checks that release 1.3 missed (R35). The hand-off's model check now counts an output pin's own capacitance, and the tile's port buffers go back to their pins after each setup repair, so the tile's model lies within 2.2 ps of the flat check. Its first run (`0d91aab`) found three faults, each mended (REL7). A top chain ended on a ring-domain register, now a listed functional-mode crossing into `scan_out`. The test modes' budgets counted from a ring-domain register at FF, and now count from a link register. The tile model's comparison found no end past a tile output that drives another tile directly. A second run stopped at the cluster's final stage, since the test modes' constraints had left the clocks ideal once they no longer called `at_mean_arrival`.
 
