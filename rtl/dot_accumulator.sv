@@ -188,7 +188,9 @@ module dot_accumulator #(
   assign reduce_empty = queue_count == 2'd0;
   assign reduce_full = queue_count == 2'd2;
   assign final_sum = fold_busy && fold_cycle == 4'(FINAL_SUM);
-  assign cleared = (fold_start ? fold_banks : 2'b00) | (pop ? 2'b01 << head_bank : 2'b00);
+  // A bank's local value stays ready until a new fold of that bank starts,
+  // so that every REDUCE of it in between sends the same value
+  assign cleared = fold_start ? fold_banks : 2'b00;
   assign ready_next = (local_ready & ~cleared) | (final_sum && last_bank ? fold_done : 2'b00);
   assign count_next = queue_count + {1'b0, reduce_push} - {1'b0, pop};
   assign local_valid_next = count_next != 2'd0 && ready_next[head_next];
