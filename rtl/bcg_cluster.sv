@@ -600,6 +600,12 @@ module bcg_cluster (
   logic [31:0] scalar_value;
   logic        sum_token_valid;
 
+  // A chain token that waits in one of the six exit stages
+  logic exits_busy;
+
+  assign exits_busy = row_exit_valid[0] | row_exit_valid[1] | col_exit_valid[0] | col_exit_valid[1]
+                    | col_exit_valid[2] | col_exit_valid[3];
+
   // Every transfer from tile 7 into tile 0
   assign sum_token_valid = col_in_valid[0] & col_in_ready[0];
 
@@ -612,6 +618,7 @@ module bcg_cluster (
     .token_valid  (sum_token_valid),
     .token_data   (col_in_data[0]),
     .tile_busy    (tile_busy),
+    .exits_busy   (exits_busy),
     .scalar_valid (scalar_valid),
     .scalar_kind  (scalar_kind),
     .scalar_value (scalar_value),

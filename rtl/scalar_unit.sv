@@ -14,6 +14,7 @@ module scalar_unit (
   input  logic        token_valid,
   input  logic [31:0] token_data,
   input  logic [7:0]  tile_busy,
+  input  logic        exits_busy,
   output logic        scalar_valid,
   output logic [3:0]  scalar_kind,
   output logic [31:0] scalar_value,
@@ -208,11 +209,12 @@ module scalar_unit (
     .quotient (quotient)
   );
 
-  // Tiles idle
+  // Tiles idle, and no chain token waiting in an exit stage at the
+  // cluster's edge: a tile's lap ends when that stage takes its token
   logic tiles_idle;
 
   always_ff @(posedge clk) begin
-    tiles_idle <= tile_busy == '0;
+    tiles_idle <= tile_busy == '0 && !exits_busy;
   end
 
   // Recurrence
@@ -469,7 +471,8 @@ module scalar_unit (
             end
           end
 
-          // Final once the stop has reached every tile
+          // Final once the stop has reached every tile and every chain
+          // token has left the cluster
           FINISH: begin
             if (tiles_idle) begin
               solver_state <= outcome;
