@@ -56,8 +56,11 @@ global_placement -incremental -routability_driven -timing_driven -keep_resize_be
 detailed_placement
 
 # Ties, buffers at the ports, then the wide nets, scan enable and test mode
-# among them TIELOx1_ASAP7_75t_L/L
+# among them. The SRAM clock gates' test enables are tied low by synthesis:
+# a tie cell each, beside its load
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+write_report $out_dir/cts_ties.rpt [tie_fanouts]
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 unbuffer_clock_ports $clock_ports

@@ -263,6 +263,41 @@ proc write_tile_clock_latency {path} {
   puts [join $lines \n]
 }
 
+# Tie cells and the loads of each, after the tie repair: a line for each
+# tie master, "ties MASTER cells N loads N max_fanout N", from the database
+proc tie_fanouts {} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    }
+    if {![dict exists $counts $master]} {
+      dict set counts $master {0 0 0}
+    }
+    lassign [dict get $counts $master] cells total widest
+    dict set counts $master [list [expr {$cells + 1}] [expr {$total + $loads}] [expr {max($widest, $loads)}]]
+  }
+  set lines {}
+  foreach master [lsort [dict keys $counts]] {
+    lassign [dict get $counts $master] cells total widest
+    lappend lines "ties $master cells $cells loads $total max_fanout $widest"
+  }
+  if {$lines eq {}} {
+    lappend lines "ties none"
+  }
+  puts [join $lines \n]
+  return $lines
+}
+
 proc write_report {path lines} {
   set channel [open $path w]
   foreach line $lines {
