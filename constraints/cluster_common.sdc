@@ -12,8 +12,14 @@ set_case_analysis 1 [get_pins {u_tile*/vec*_wmask*}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAMs have a typical view only, so they take twice the derate
+# The SRAMs have a typical view only, so they take twice the derate: on their
+# delays, and on their setup and hold checks, each made 10% larger (a setup
+# check takes the late derate and a hold check the early one)
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
