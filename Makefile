@@ -286,6 +286,7 @@ own-cluster: final-cluster final-tile signoff-tile-shift signoff-cluster-shift
 	$(call run_step,own-cluster-flat-timing,tools/flat_timing.sh)
 	$(call run_step,own-cluster-ir-sum,$(PYTHON) scripts/ir_sum.py)
 	$(call run_step,own-cluster-floorplan,$(MAKE) --no-print-directory check-floorplan-cluster)
+	$(call run_step,own-cluster-phase-skew,$(PYTHON) scripts/phase_skew.py $(BUILD)/cluster/final_clock.rpt)
 
 SIGNOFF_PARTS := signoff-tile signoff-cluster signoff-tile-shift signoff-cluster-shift own-tile own-cluster
 .PHONY: signoff-parts
