@@ -7,7 +7,9 @@
 // each global sum (the second token of an allreduce on tile 0's column
 // output) against the model, plays the model's broadcasts and at the end
 // reads back all three vector memories. It prints the issue cycles of tile 0
-// and the longest reduce hop through the last tile of the row ring.
+// and the longest reduce hop through the last tile of the row ring. A single
+// tile can also run a short program of the case's own, with either ring's
+// head played by the bench and every ring token checked.
 module tb_tile;
 
   parameter int LANES = 2;
@@ -27,6 +29,8 @@ module tb_tile;
   localparam int WEST = 3;
   localparam int TOWARD_ONE = VERTICAL ? NORTH : EAST;
   localparam int TOWARD_ZERO = VERTICAL ? SOUTH : WEST;
+  localparam int ROW = 0;
+  localparam int COLUMN = 1;
 
   logic   clk = 1'b0;
   logic   rst_n = 1'b0;
@@ -49,6 +53,11 @@ module tb_tile;
   logic [3:0]  scalar_kind;
   logic [31:0] scalar_value;
   logic        ctrl_start;
+
+  // Ring heads played by the bench, one tile only: row, column
+  logic        outside [2] = '{1'b0, 1'b0};
+  logic [31:0] head_data [2];
+  logic        head_valid [2];
 
   // Tile outputs the bench watches
   logic        status_busy [TILES];
@@ -170,8 +179,8 @@ module tb_tile;
       .scalar_value        (scalar_value),
       .ctrl_start          (ctrl_start),
       .ctrl_missing        (missing),
-      .ctrl_row_head       (tile == 0),
-      .ctrl_col_head       (!SHARED_COLUMN || tile == 0),
+      .ctrl_row_head       (tile == 0 && !outside[ROW]),
+      .ctrl_col_head       ((!SHARED_COLUMN || tile == 0) && !outside[COLUMN]),
       .status_busy         (status_busy[tile]),
       .status_issue_cycles (status_issue_cycles[tile]),
       .load_valid          (load_valid[tile]),
@@ -239,11 +248,23 @@ module tb_tile;
       col_gate <= $urandom_range(99) >= CHAIN_STALL;
     end
 
-    assign row_out_ready[tile] = row_link_ready & row_gate;
-    assign col_out_ready[tile] = col_link_ready & col_gate;
+    // A head played by the bench takes every token at once and drives the
+    // input port itself; the link stage then stays empty
+    assign row_out_ready[tile] = outside[ROW] || (row_link_ready & row_gate);
+    assign col_out_ready[tile] = outside[COLUMN] || (col_link_ready & col_gate);
 
     // Column ring: this tile alone, or on to the next tile, through one link stage
     localparam int COLUMN_NEXT = SHARED_COLUMN ? (tile + 1) % TILES : tile;
+
+    logic [31:0] col_link_data;
+    logic        col_link_valid;
+    logic [31:0] row_link_data;
+    logic        row_link_valid;
+
+    assign col_in_data[COLUMN_NEXT] = outside[COLUMN] ? head_data[COLUMN] : col_link_data;
+    assign col_in_valid[COLUMN_NEXT] = outside[COLUMN] ? head_valid[COLUMN] : col_link_valid;
+    assign row_in_data[(tile + 1) % TILES] = outside[ROW] ? head_data[ROW] : row_link_data;
+    assign row_in_valid[(tile + 1) % TILES] = outside[ROW] ? head_valid[ROW] : row_link_valid;
 
     link_stage #(
       .CREDIT (1'b0)
@@ -251,10 +272,10 @@ module tb_tile;
       .clk        (clk),
       .rst_n      (rst_n),
       .in_data    (col_out_data[tile]),
-      .in_valid   (col_out_valid[tile] & col_gate),
+      .in_valid   (col_out_valid[tile] & col_gate & !outside[COLUMN]),
       .in_return  (col_link_ready),
-      .out_data   (col_in_data[COLUMN_NEXT]),
-      .out_valid  (col_in_valid[COLUMN_NEXT]),
+      .out_data   (col_link_data),
+      .out_valid  (col_link_valid),
       .out_return (col_in_ready[COLUMN_NEXT])
     );
 
@@ -265,10 +286,10 @@ module tb_tile;
       .clk        (clk),
       .rst_n      (rst_n),
       .in_data    (row_out_data[tile]),
-      .in_valid   (row_out_valid[tile] & row_gate),
+      .in_valid   (row_out_valid[tile] & row_gate & !outside[ROW]),
       .in_return  (row_link_ready),
-      .out_data   (row_in_data[(tile + 1) % TILES]),
-      .out_valid  (row_in_valid[(tile + 1) % TILES]),
+      .out_data   (row_link_data),
+      .out_valid  (row_link_valid),
       .out_return (row_in_ready[(tile + 1) % TILES])
     );
 
@@ -324,6 +345,15 @@ module tb_tile;
   int          iterations;
   string       folder;
 
+  // Ring tokens of a short program, one line an allreduce: the values that a
+  // head outside sends into the reduce lap (row, column), then the tokens out
+  // of the tile (row reduce, row broadcast, column reduce, column broadcast)
+  localparam int MAX_ALLREDUCES = 16;
+
+  logic [191:0] rings [MAX_ALLREDUCES];
+  int           ring_count = 0;
+  logic [31:0]  ring_tokens [2][$];
+
   // Global sums: every second token out of tile 0's column node
   logic [31:0] sums [$];
   int          column_tokens = 0;
@@ -333,6 +363,67 @@ module tb_tile;
       column_tokens <= column_tokens + 1;
       if (column_tokens % 2 == 1) begin
         sums.push_back(col_out_data[0]);
+      end
+    end
+  end
+
+  // Every token out of tile 0 on both rings, for a short program
+  always @(posedge clk) begin
+    if (rst_n && ring_count > 0) begin
+      if (row_out_valid[0] && row_out_ready[0]) begin
+        ring_tokens[ROW].push_back(row_out_data[0]);
+      end
+      if (col_out_valid[0] && col_out_ready[0]) begin
+        ring_tokens[COLUMN].push_back(col_out_data[0]);
+      end
+    end
+  end
+
+  // Heads outside the tile: for each allreduce, send the head's value into
+  // the reduce lap, take the sum that comes out, broadcast it and take the
+  // copy that the tile forwards
+  int head_step [2] = '{0, 0};
+  int head_round [2] = '{0, 0};
+
+  always @(posedge clk) begin
+    logic out_valid;
+    logic in_ready;
+
+    for (int ring = 0; ring < 2; ring++) begin
+      out_valid = ring == ROW ? row_out_valid[0] : col_out_valid[0];
+      in_ready = ring == ROW ? row_in_ready[0] : col_in_ready[0];
+      if (!rst_n || !outside[ring]) begin
+        head_step[ring] <= 0;
+        head_round[ring] <= 0;
+        head_valid[ring] <= 1'b0;
+        head_data[ring] <= '0;
+      end else if (head_round[ring] < ring_count) begin
+        case (head_step[ring])
+          0: begin
+            head_data[ring] <= ring == ROW ? rings[head_round[ring]][191:160] : rings[head_round[ring]][159:128];
+            head_valid[ring] <= 1'b1;
+            head_step[ring] <= 1;
+          end
+          1, 3: begin
+            if (in_ready) begin
+              head_valid[ring] <= 1'b0;
+              head_step[ring] <= head_step[ring] + 1;
+            end
+          end
+          2: begin
+            if (out_valid) begin
+              head_data[ring] <= ring == ROW ? row_out_data[0] : col_out_data[0];
+              head_valid[ring] <= 1'b1;
+              head_step[ring] <= 3;
+            end
+          end
+          default: begin
+            if (out_valid) begin
+              head_step[ring] <= 0;
+              head_round[ring] <= head_round[ring] + 1;
+            end
+          end
+        endcase
       end
     end
   end
@@ -408,6 +499,9 @@ module tb_tile;
     logic [39:0] step_event;
     longint      deadline;
     int          all_idle;
+    longint      limit;
+    longint      settle;
+    int          flag;
 
     for (int tile = 0; tile < TILES; tile++) begin
       load_valid[tile] = 1'b0;
@@ -429,6 +523,18 @@ module tb_tile;
       $readmemh($sformatf("%s/expect%0d.hex", folder, tile), expected, tile * 192, tile * 192 + 191);
     end
     $readmemh($sformatf("%s/events.hex", folder), events);
+    if ($value$plusargs("rings=%d", ring_count)) begin
+      if (TILES != 1 || ring_count > MAX_ALLREDUCES) begin
+        $fatal(1, "ring tokens are checked on one tile, for at most %0d allreduces", MAX_ALLREDUCES);
+      end
+      $readmemh($sformatf("%s/rings.hex", folder), rings, 0, ring_count - 1);
+      if ($value$plusargs("row_outside=%d", flag)) begin
+        outside[ROW] = flag != 0;
+      end
+      if ($value$plusargs("column_outside=%d", flag)) begin
+        outside[COLUMN] = flag != 0;
+      end
+    end
 
     wait_cycles(4);
     @(negedge clk);
@@ -450,7 +556,10 @@ module tb_tile;
     ctrl_start = 1'b0;
 
     // Sums and broadcasts in the model's order
-    deadline = cycle + 40000;
+    if (!$value$plusargs("cycles=%d", limit)) begin
+      limit = 40000;
+    end
+    deadline = cycle + limit;
     for (int index = 0; index < event_count; index++) begin
       step_event = events[index];
       if (step_event[39:36] == 4'd1) begin
@@ -460,7 +569,7 @@ module tb_tile;
         if (sums.size() == 0) begin
           $display("ERROR: no global sum for event %0d by cycle %0d", index, cycle);
           errors++;
-          break;
+          continue;
         end
         if (sums[0] !== step_event[31:0]) begin
           $display("ERROR: event %0d: sum %08h, model %08h", index, sums[0], step_event[31:0]);
@@ -483,6 +592,9 @@ module tb_tile;
     end
 
     // Every tile halts; the rings go quiet
+    if ($value$plusargs("settle=%d", settle)) begin
+      deadline = cycle + settle;
+    end
     all_idle = 0;
     while (all_idle < 64 && cycle < deadline) begin
       @(posedge clk);
@@ -500,6 +612,33 @@ module tb_tile;
     if (sums.size() != 0) begin
       $display("ERROR: %0d global sums beyond the model's", sums.size());
       errors++;
+    end
+
+    // Both laps of every allreduce on both rings, with the model's tokens
+    for (int ring = 0; ring < 2 && ring_count > 0; ring++) begin
+      string name;
+      name = ring == ROW ? "row" : "column";
+      if (ring_tokens[ring].size() != 2 * ring_count) begin
+        $display("ERROR: %0d tokens out of the %s ring, expected %0d for %0d allreduces", ring_tokens[ring].size(),
+                 name, 2 * ring_count, ring_count);
+        errors++;
+      end
+      for (int index = 0; index < 2 * ring_count; index++) begin
+        logic [31:0] model;
+        string       lap;
+        model = 32'(rings[index / 2] >> (32 * (3 - 2 * ring - index % 2)));
+        lap = index % 2 == 0 ? "reduce" : "broadcast";
+        if (index >= ring_tokens[ring].size()) begin
+          $display("ERROR: allreduce %0d: no %s token on the %s ring, model %08h", index / 2, lap, name, model);
+          errors++;
+        end else if (ring_tokens[ring][index] !== model) begin
+          $display("ERROR: allreduce %0d: %s token %08h on the %s ring, model %08h", index / 2, lap,
+                   ring_tokens[ring][index], name, model);
+          errors++;
+        end else begin
+          $display("allreduce %0d: %s token %08h on the %s ring", index / 2, lap, ring_tokens[ring][index], name);
+        end
+      end
     end
 
     // Read back the three memories of every tile
