@@ -16,7 +16,16 @@ hexadecimal:
   load<e>.hex    load transfers of element e: {target, part, address, data}
   expect<e>.hex  the three vector memories after the run, 192 words
   events.hex     global sums to expect and broadcasts to drive: {type, kind, value}
+  rings.hex      with --program, one line an allreduce: {row in, column in, row
+                 reduce out, row broadcast out, column reduce out, column
+                 broadcast out}, the in values sent by a head outside the tile
   case.txt       plusargs for the testbench
+
+With --program the single tile runs a short program of its own, and the
+bench's scalar side gives the program's fixed answers instead of the model's
+scalar unit. Either ring's head can then sit outside the tile, played by the
+bench, which sends a value of its own into the reduce lap and broadcasts what
+comes back.
 """
 
 import argparse
@@ -27,11 +36,11 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
 import cluster  # noqa: E402
-from cluster import (COEFFICIENTS, KIND_ALPHA, KIND_BETA, KIND_CONFIRM, KIND_OMEGA, KIND_ZERO, OP_HALT,  # noqa: E402
-                     OP_JUMP, OP_LOOP, OP_REDUCE, OP_SETC, OP_SWEEP, OP_WAIT, POINTS, STANDARD_PROGRAM, SWEEP_A,
-                     SWEEP_B, SWEEP_C, SWEEP_CONFIRM, SWEEP_INIT, SWEEP_ZERO_X, TILES, Problem, ScalarSide,
+from cluster import (COEFFICIENTS, KIND_ALPHA, KIND_BETA, KIND_CONFIRM, KIND_DONE, KIND_OMEGA, KIND_ZERO,  # noqa: E402
+                     OP_HALT, OP_JUMP, OP_LOOP, OP_REDUCE, OP_SETC, OP_SWEEP, OP_WAIT, POINTS, STANDARD_PROGRAM,
+                     SWEEP_A, SWEEP_B, SWEEP_C, SWEEP_CONFIRM, SWEEP_INIT, SWEEP_ZERO_X, TILES, Problem, ScalarSide,
                      halt, jump, loop, reduce, ring_laps, set_counter, sweep, wait)
-from fp32 import from_float  # noqa: E402
+from fp32 import add32, from_float  # noqa: E402
 
 ZERO = 0x00000000
 EVENT_SUM, EVENT_BROADCAST = 1, 2
@@ -51,6 +60,31 @@ LOOPED_PROGRAM = (
     sweep(SWEEP_CONFIRM), reduce(0), wait(7, 18),
     halt(),
 )
+
+# Short programs with the scalar side's answers to their WAITs, in order. Both
+# reduce bank 0 twice after one sweep, so the second allreduce must carry the
+# local value of the first.
+PROGRAMS = {
+    "reduce_twice": ((sweep(SWEEP_CONFIRM), reduce(0), reduce(0), wait(), halt()),
+                     ((KIND_DONE, ZERO),)),
+    "reduce_again": ((sweep(SWEEP_CONFIRM), reduce(0), wait(), reduce(0), wait(), halt()),
+                     ((KIND_ALPHA, from_float(0.75)), (KIND_DONE, ZERO))),
+}
+
+
+class ScriptedScalar:
+    """The scalar side of a short program: fixed answers, whatever the sums."""
+
+    def __init__(self, answers):
+        self.answers = list(answers)
+        self.record = {"state": None}
+        self.stopped = False
+
+    def offer(self, value):
+        pass
+
+    def next_broadcast(self):
+        return self.answers.pop(0)
 
 
 class Element:
@@ -109,10 +143,19 @@ def model_cluster(elements, vertical):
     return cluster.Cluster(problem), placed
 
 
-def run(elements, program, tol2, maxiter, vertical, shared_column):
-    """Step the program as every tile does; return the events and the sweeps."""
+def single_ring_laps(local, incoming):
+    """Tokens out of one tile alone on a ring, and the total: a head sends its
+    local value, a node whose head is outside adds it to the head's value."""
+    leaving = local if incoming is None else add32(incoming, local)
+    return leaving, leaving
+
+
+def run(elements, program, tol2, maxiter, vertical, shared_column, answers=None, outside=None):
+    """Step the program as every tile does; return the events, the sweeps and,
+    for a single tile with fixed answers, every allreduce's ring tokens."""
     machine, placed = model_cluster(elements, vertical)
-    scalar = ScalarSide(tol2, maxiter)
+    scalar = ScalarSide(tol2, maxiter) if answers is None else ScriptedScalar(answers)
+    rings = []
     program = cluster.padded_program(program)
     counters = [0, 0, 0, 0]
     events = []
@@ -139,6 +182,11 @@ def run(elements, program, tol2, maxiter, vertical, shared_column):
             total = ring_laps([machine.banks[tile][bank] for tile in placed], list(range(len(placed))), 0)[1]
             if shared_column:
                 total = ring_laps([total] * len(placed), list(range(len(placed))), 0)[1]
+            if outside is not None:
+                row_in, column_in = (value() if value else None for value in outside)
+                row_leaving, row_total = single_ring_laps(machine.banks[placed[0]][bank], row_in)
+                column_leaving, total = single_ring_laps(row_total, column_in)
+                rings.append((row_in or ZERO, column_in or ZERO, row_leaving, row_total, column_leaving, total))
             events.append((EVENT_SUM, 0, total))
             if not scalar.stopped:
                 scalar.offer(total)
@@ -172,7 +220,7 @@ def run(elements, program, tol2, maxiter, vertical, shared_column):
             pc += 1
         else:
             raise ValueError(f"the program holds operation {operation}")
-    return events, sweeps, cluster.STATE_NAMES.get(scalar.record["state"])
+    return events, sweeps, cluster.STATE_NAMES.get(scalar.record["state"]), rings
 
 
 def load_transfers(element, program):
@@ -203,15 +251,36 @@ def main():
     parser.add_argument("--maxiter", type=int, default=3)
     parser.add_argument("--spoil", action="store_true", help="flip one bit of the expected x, to see the bench fail")
     parser.add_argument("--looped", action="store_true", help="the standard program behind SETC, JUMP and LOOP")
+    parser.add_argument("--program", choices=sorted(PROGRAMS), help="a short program with fixed answers, one tile")
+    parser.add_argument("--row-head-outside", action="store_true", help="with --program, the bench heads the row ring")
+    parser.add_argument("--column-head-outside", action="store_true",
+                        help="with --program, the bench heads the column ring")
     args = parser.parse_args()
+    if (args.row_head_outside or args.column_head_outside) and not args.program:
+        parser.error("a head outside the tile needs --program")
+    if args.program and args.tiles != 1:
+        parser.error("--program runs on one tile")
 
     rng = random.Random(args.seed)
     elements = [Element(rng, args.case) for _ in range(args.tiles)]
-    program = LOOPED_PROGRAM if args.looped else STANDARD_PROGRAM
+    answers = None
+    outside = None
+    if args.program:
+        program, answers = PROGRAMS[args.program]
+        # numbers in r, so that (r, r) is an ordinary sum
+        elements[0].store("r", [from_float(rng.uniform(-1.0, 1.0)) for _ in range(POINTS)])
+
+        def head_value():
+            return from_float(rng.uniform(-4.0, 4.0))
+
+        outside = (head_value if args.row_head_outside else None, head_value if args.column_head_outside else None)
+    else:
+        program = LOOPED_PROGRAM if args.looped else STANDARD_PROGRAM
     loads = [load_transfers(e, program) for e in elements]
 
     tol2 = from_float(1e-3) if args.case == "converge" else from_float(1e-30)
-    events, sweeps, outcome = run(elements, program, tol2, args.maxiter, args.vertical, args.shared_column)
+    events, sweeps, outcome, rings = run(elements, program, tol2, args.maxiter, args.vertical, args.shared_column,
+                                         answers, outside)
 
     if args.spoil:
         elements[0].memory[2][5] ^= 1 << 40
@@ -229,9 +298,17 @@ def main():
         for kind, broadcast, value in events:
             out.write(f"{kind:x}{broadcast:x}{value:08x}\n")
     iterations = sum(1 for kind in sweeps if kind == SWEEP_C)
+    plusargs = f"+loads={len(loads[0])} +events={len(events)} +iterations={iterations}"
+    if args.program:
+        with open(os.path.join(args.out, "rings.hex"), "w") as out:
+            for tokens in rings:
+                out.write("".join(f"{value:08x}" for value in tokens) + "\n")
+        # a short program settles in a few hundred cycles
+        plusargs += (f" +rings={len(rings)} +row_outside={int(args.row_head_outside)}"
+                     f" +column_outside={int(args.column_head_outside)} +cycles=5000 +settle=1000")
     with open(os.path.join(args.out, "case.txt"), "w") as out:
-        out.write(f"+loads={len(loads[0])} +events={len(events)} +iterations={iterations}\n")
-    print(f"case {args.case}: {args.tiles} tile(s), outcome {outcome}, {len(events)} events, "
+        out.write(plusargs + "\n")
+    print(f"case {args.program or args.case}: {args.tiles} tile(s), outcome {outcome}, {len(events)} events, "
           f"sweeps {[cluster.SWEEP_NAMES[kind] for kind in sweeps]}")
 
 
