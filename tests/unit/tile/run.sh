@@ -26,6 +26,14 @@ looped --case converge --looped
 pair --tiles 2
 column --tiles 2 --vertical
 shared --tiles 2 --shared-column
+twice --program reduce_twice
+twice_outside --program reduce_twice --row-head-outside --column-head-outside
+twice_row_outside --program reduce_twice --row-head-outside
+twice_column_outside --program reduce_twice --column-head-outside
+again --program reduce_again
+again_outside --program reduce_again --row-head-outside --column-head-outside
+again_row_outside --program reduce_again --row-head-outside
+again_column_outside --program reduce_again --column-head-outside
 "
 echo "$cases" | while read -r name options; do
   [ -n "$name" ] || continue
@@ -64,6 +72,22 @@ solve_1       LANES=1,TILES=1                solve
 converge_1    LANES=1,TILES=1                converge
 zero_1        LANES=1,TILES=1                zero
 pair_stalls_1 LANES=1,TILES=2,HALO_DELAY=30  pair
+twice                  LANES=2,TILES=1 twice
+twice_outside          LANES=2,TILES=1 twice_outside
+twice_row_outside      LANES=2,TILES=1 twice_row_outside
+twice_column_outside   LANES=2,TILES=1 twice_column_outside
+again                  LANES=2,TILES=1 again
+again_outside          LANES=2,TILES=1 again_outside
+again_row_outside      LANES=2,TILES=1 again_row_outside
+again_column_outside   LANES=2,TILES=1 again_column_outside
+twice_1                LANES=1,TILES=1 twice
+twice_outside_1        LANES=1,TILES=1 twice_outside
+twice_row_outside_1    LANES=1,TILES=1 twice_row_outside
+twice_column_outside_1 LANES=1,TILES=1 twice_column_outside
+again_1                LANES=1,TILES=1 again
+again_outside_1        LANES=1,TILES=1 again_outside
+again_row_outside_1    LANES=1,TILES=1 again_row_outside
+again_column_outside_1 LANES=1,TILES=1 again_column_outside
 "
 
 failures=0
