@@ -64,7 +64,7 @@ The credit loop of a link inside the cluster is about 8 cycles (tile register, l
 Reduction chains
 ----------------
 
-A transfer happens in a cycle with ``valid`` and ``ready`` both high; data is 32 bits. A node holds ``ready`` low until it can act on the token, for example until its own local value for that allreduce exists. The tokens of one allreduce pass in this order on every ring: the row reduce lap, the row broadcast lap, then the column reduce lap and the column broadcast lap. Allreduces follow each other in the order that the tiles issue them (bank 1 before bank 0 in INIT, (t, s) before (t, t) in sweep B).
+A transfer happens in a cycle with ``valid`` and ``ready`` both high; data is 32 bits. A node takes one token into its input register whenever that register is empty, also while the tile is idle or its local value for that allreduce does not exist yet, and acts on the token once it can. The tokens of one allreduce pass in this order on every ring: the row reduce lap, the row broadcast lap, then the column reduce lap and the column broadcast lap. Allreduces follow each other in the order that the tiles issue them (bank 1 before bank 0 in INIT, (t, s) before (t, t) in sweep B).
 
 .. list-table:: Node actions
    :header-rows: 1
@@ -79,12 +79,12 @@ A transfer happens in a cycle with ``valid`` and ``ready`` both high; data is 32
      - sends the total; absorbs it when it returns
      - keeps a copy and forwards it
 
-A reduce token crosses a tile from its ``row_in`` (or ``col_in``) transfer to the ``row_out`` (``col_out``) valid in 5 cycles: an input register, the three-stage adder and an output register. The testbench's ``hop_cycles`` figure measures it on column 3, whose head the testbench plays in the workload run: the cycles from the reduce token's ``col3_in`` transfer to its ``col3_out`` transfer, less one for each of the three link stages on the way, divided by the two tiles and rounded up.
+A reduce token transferred after the local value exists crosses a tile from its ``row_in`` (or ``col_in``) transfer to the ``row_out`` (``col_out``) valid in 5 cycles: an input register, the three-stage adder and an output register. The testbench's ``hop_cycles`` figure measures it on column 3, whose head the testbench plays in the workload run: the cycles from the reduce token's ``col3_in`` transfer to its ``col3_out`` transfer, less one for each of the three link stages on the way, divided by the two tiles and rounded up. A reduce token taken earlier leaves 4 cycles after the local value exists. The column node's local value is the row total, which exists from the cycle in which the row broadcast token raises ``row_out_valid``. Both figures hold while the tile's adder and the node's output register are free. The fold of a sweep's dot products holds the adder, and a column add waits one cycle for a row add that starts in the same cycle.
 
 Load stream
 -----------
 
-The load stream is an AXI4-Stream slave of 128 bits. A packet is a header beat followed by data beats, with ``s_axis_tlast`` on the last beat.
+The load stream is an AXI4-Stream slave of 128 bits. A packet is a header beat followed by data beats, with ``s_axis_tlast`` on the last beat. A header beat with ``s_axis_tlast`` loads nothing, and the next beat is a header.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -96,7 +96,7 @@ The load stream is an AXI4-Stream slave of 128 bits. A packet is a header beat f
    * - [10:8]
      - target: 0 coefficient memory, 1 to 3 vector memory 0 to 2, 4 microcode
    * - [21:16]
-     - start address (microcode: start entry in [20:16])
+     - start address for every target (a microcode start of 32 or more lies past the end, so its data is dropped)
    * - [31:24]
      - opcode 0x01
    * - others
@@ -116,7 +116,7 @@ The load stream is an AXI4-Stream slave of 128 bits. A packet is a header beat f
 
 The address rises with every word or entry, and data past the end of the memory is dropped. A header with another opcode or target is dropped together with its data through ``tlast``. Each beat becomes two 64-bit transfers on the tiles' load bus, so ``s_axis_tready`` is high at most every other cycle.
 
-``s_axis_tready`` is low during a core reset, while a solve runs and while an unload runs; loads and solves therefore never overlap, and the order between a load packet and a START is the order in which the host sends them. The first beat accepted after a core reset is a header: the chip resets the DMA channel with the cluster cores, so a packet cut by the reset is not continued by either side.
+``s_axis_tready`` is low during a core reset, while a solve runs and while an unload runs; no data beat is therefore taken while a solve runs, and the order between a load packet and a START is the order in which the host sends them. The first beat accepted after a core reset is a header: the chip resets the DMA channel with the cluster cores, so a packet cut by the reset is not continued by either side.
 
 Unload stream
 -------------
@@ -168,7 +168,7 @@ A cluster that sees a request (response 0) with hop count 0 performs it and send
      - STATUS
      - read
      - 0
-     - [2:0] state (0 idle, 1 busy, 2 converged, 3 breakdown, 4 error, 5 limit), [3] core ready, [4] stream busy (an unload runs or a load packet is partly received), [31:16] iterations
+     - [2:0] state (0 idle, 1 busy, 2 converged, 3 breakdown, 4 error, 5 limit), [3] core ready (1 while the core is out of reset), [4] stream busy (an unload runs or a load packet is partly received), [31:16] iterations
    * - 0x03
      - WSTATUS
      - read
@@ -193,23 +193,23 @@ A cluster that sees a request (response 0) with hop count 0 performs it and send
      - MISSING
      - read/write, crosses
      - 0
-     - bits [4t+3:4t] of tile t: west, east, south, north neighbour missing
+     - bit 4t north, 4t+1 south, 4t+2 east and 4t+3 west neighbour of tile t missing
    * - 0x08
      - ISSUE
      - read
      - 0
-     - tile 0's issue cycles of the last iteration (sweeps A, B and C, first to last multiply-add issue, summed)
+     - [15:0] tile 0's issue cycles, the sum of the latest sweeps A, B and C. Each sweep's count, from its first to its last multiply-add issue, is taken when the sweep ends, and each count and the sum saturate at 65535, so the register shows the last iteration's figure once that iteration's sweep C has ended. Without stalls it reads 0 after a core reset, then 288, 640 and 768 through the first iteration.
 
-A crossing write is held in the ring domain and crossed by request and acknowledge. Every writable register of this cluster crosses, so outcome 1 is never returned. Reads of CTRL and of unused addresses return 0; writes to a read-only or unused address answer 3 and do nothing. CTRL with both START and UNLOAD set is refused, and CTRL = 0 is done with no effect. The core side performs it and acknowledges DONE, or acknowledges REFUSED without performing it when the core is in reset, or when the write is START, UNLOAD or a setting while a solve runs or the stream is busy. WSTATUS reports what the acknowledgement said, so a write takes effect exactly once when it reads done and never when it reads refused. After a done write WSTATUS keeps reading pending until a copy made after the acknowledgement has arrived, so any read that follows a done shows the write. TOL2, MAXITER, HEADS and MISSING are core registers and return to their reset values on a core reset.
+A crossing write is held in the ring domain and crossed by request and acknowledge. Every writable register of this cluster crosses, so outcome 1 is never returned. Reads of CTRL and of unused addresses return 0, and bits that a row does not list read 0 and are not stored (MAXITER [31:16], HEADS [31:16]); writes to a read-only or unused address answer 3 and do nothing. CTRL with both START and UNLOAD set is refused, and CTRL = 0 is done with no effect. The core side performs it and acknowledges DONE, or acknowledges REFUSED without performing it when the core is in reset, or when the write is START, UNLOAD or a setting while a solve runs or the stream is busy. WSTATUS reports what the acknowledgement said, so a write takes effect exactly once when it reads done and never when it reads refused. After a done write WSTATUS keeps reading pending until a copy made after the acknowledgement has arrived, so any read that follows a done shows the write. TOL2, MAXITER, HEADS and MISSING are core registers and return to their reset values on a core reset.
 
-Reads are answered from ring-domain copies of the core's registers, refreshed continuously through a held-data crossing, so that a copy is never more than eight ring cycles old; during a core reset the copies stay readable and STATUS shows core ready = 0. A ring reset alone clears the ring node and its crossings and leaves a running solve alone.
+Reads are answered from ring-domain copies of the core's registers, refreshed continuously through a held-data crossing, so that a copy is never more than eight ring cycles old; during a core reset the copies stay readable and STATUS shows core ready = 0. A ring reset alone clears the ring node and its crossings and leaves a running solve alone. The ring node handles a frame that enters at the first ``ring_clk`` edge with ``ring_rst_n`` high.
 
 When the node takes a START write, STATUS reads busy at once, and until both its acknowledgement and a copy made after it have arrived. A read right behind a START therefore never returns the previous solve's result. A refused START ends the busy reading with its acknowledgement.
 
 Settings the host must keep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-HEADS must name exactly one head in every row and column ring of the chip, and MISSING must mark both ends of a link alike (a side is missing exactly when the tile across it is absent). The cluster does not check either; other settings leave the solve undefined, and the reference model refuses them. TOL2 is meant to be a non-negative number.
+HEADS must name exactly one head in every row and column ring of the chip, and every column ring must be headed in the same chip row, so that every column adds the same row totals in the same order. MISSING must mark both ends of a link alike (a side is missing exactly when the tile across it is absent). The cluster does not check either; other settings leave the solve undefined, and the reference model refuses them. TOL2 is meant to be a non-negative number.
 
 Tile ports
 ----------
@@ -303,7 +303,7 @@ Every tile output comes from a register and every input goes into one.
      - ``status_busy``, ``status_issue_cycles``
      - out
      - 1, 16
-     - microcode running or a lap of an issued allreduce unfinished; issue cycles of the last iteration
+     - microcode running, a lap of an issued allreduce unfinished, or a token waiting in a chain input register (in an idle tile it rises two cycles after such a token is taken); issue cycles as register ISSUE reads them
    * - load
      - ``load_valid``, ``load_target``, ``load_addr``, ``load_part``, ``load_data``
      - in
@@ -407,6 +407,8 @@ Requests that meet
      - refused
    * - a load packet while a solve or an unload runs
      - held by ``s_axis_tready`` low until the cluster is idle
+   * - a load header in the cycle in which START or UNLOAD takes effect
+     - the header is taken, and the packet's data beats wait until the solve or unload has ended (STATUS shows the stream busy)
    * - UNLOAD while a solve runs
      - refused
    * - a ring write of a setting and the solver
