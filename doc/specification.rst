@@ -207,7 +207,7 @@ Scalar unit
 
 The scalar unit sees every allreduce on the column-0 link between tiles 7 and 0, where exactly two tokens pass whatever the head placement, the second being the global sum. It keeps rho_old = alpha = omega = 1.0, a flag omega_zero, and an iteration count, all set at START. Any sum that is a NaN or an infinity stops the solve with ERROR. Otherwise:
 
-#. After INIT, if (b, b) is zero, it broadcasts ZERO: the tiles write x = 0 and the status is converged. This is the answer for any initial guess, since A x = 0 has only x = 0 for a nonsingular A.
+#. After INIT, if (b, b) is zero, it broadcasts ZERO: the tiles write x = 0 and the status is converged. For b = 0 this is the answer for any initial guess, since A x = 0 has only x = 0 for a nonsingular A. (b, b) is a flushed FP32 sum, so it is also zero when every \|b[k]\| of the mesh is below 2\ :sup:`-63`, and x = 0 is then not a solution. With b[k] between 1e-20 and 3e-20 at every point, for example, the solve ends converged after 0 iterations with x = +0, so the residual is b itself. Any FP32 solver that flushes denormals and tests (r, r) against TOL2 (b, b) stops there too, since (r, r) flushes as well. The host must scale such a system so that (b, b) is a normal number.
 #. CHECK: rho is tested against ``mul(mul(tol2, r0r0), bb)`` as ``le(mul(rho, rho), bound)``. By the Cauchy-Schwarz inequality every converged residual passes, so this test can only add a confirming sweep, never stop a solve on its own. If it passes, or omega_zero is set, or rho is zero, the unit broadcasts CONFIRM and receives (r, r). (A zero rho passes the test anyway when TOL2 is not negative; the explicit rule keeps a negative or NaN TOL2 from reaching a division by zero.) The solve has converged if ``le(rr, mul(tol2, bb))``; otherwise a zero rho or omega_zero ends it with BREAKDOWN, and else it goes on.
 #. If the iteration count has reached MAXITER, the solve ends with LIMIT. Otherwise beta = ``mul(div(rho, rho_old), div(alpha, omega))`` is broadcast and the count rises.
 #. A zero (r0, v) ends the solve with BREAKDOWN; else alpha = ``div(rho, rv)`` is broadcast.
@@ -287,7 +287,7 @@ The SRAMs stand in the tiles' notches but are clocked by the cluster. Each SRAM 
      - 0
      - ``scan_clk0`` to ``scan_clk3``, aligned
 
-Resets are synchronous and active low, because no ASAP7 scan flip-flop has an asynchronous reset. ``rst_n`` passes two top registers and then enters every tile, which registers it once more, and one more top register that resets the top's core logic. Tiles and ports therefore leave reset in the same cycle, and no port accepts a transfer while the logic behind it is in reset. A core reset empties every FIFO, sets every credit counter to 8 and clears the status to idle. The first beat accepted after a core reset starts a new packet, since the chip resets the DMA channel together with the cluster cores.
+Resets are synchronous and active low, because no ASAP7 scan flip-flop has an asynchronous reset. ``rst_n`` passes two top registers and then enters every tile, which registers it once more, and one more top register that resets the top's core logic. Tiles and ports therefore leave reset in the same cycle, and no port accepts a transfer while the logic behind it is in reset. A core reset empties every FIFO, sets every credit counter to 8, clears the status to idle and the STATUS iteration count and ISSUE to 0, and keeps the microcode and the SRAM contents. The first beat accepted after a core reset starts a new packet, since the chip resets the DMA channel together with the cluster cores.
 
 ``ring_rst_n`` resets the ring node. The core halves of the ring crossings are reset by a synchronised copy of ``ring_rst_n``, not by ``rst_n``, so a ring write that meets a core reset is acknowledged as done or refused and takes effect exactly as acknowledged. A core reset leaves the ring running, with reads answered from the ring domain's copies; a ring reset leaves the solver running.
 
