@@ -57,6 +57,7 @@ repair_design_all_nets {scan_en test_mode} -slew_margin 15
 # Setup alone: hold is repaired once, below, on extracted wires (R25)
 repair_timing -setup -setup_margin 0
 pull_port_buffers 10.0
+pad_notch_port_buffers $plan
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -82,6 +83,7 @@ set setup_margin 35.0
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 flow_step repair_missed_hold $hold_margin $setup_margin
 pull_port_buffers 10.0
+pad_notch_port_buffers $plan
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1

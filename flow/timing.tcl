@@ -138,6 +138,38 @@ proc pull_port_buffers {limit {restore {}}} {
   return $moved
 }
 
+# The SRAM ports' buffers stand in a column along the notch edges, each at
+# its pin, and the router ran out of tracks between them. A site of padding
+# on each side of every one leaves room for their pins' wires.
+proc pad_notch_port_buffers {plan} {
+  set block [ord::get_db_block]
+  lassign [lindex [dict get $plan notch] 0] notch_x0 notch_y0 notch_x1 notch_y1
+  set west [microns $notch_x0]
+  set south [microns $notch_y0]
+  set padded {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set on_west [expr {[$box xMax] >= $west - 1 && [$box xMin] <= $west + 1 && [$box yMin] >= $south - 1}]
+    set on_south [expr {[$box yMax] >= $south - 1 && [$box yMin] <= $south + 1 && [$box xMin] >= $west - 1}]
+    if {!$on_west && !$on_south} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isFixed]} {
+        lappend padded [$inst getName]
+      }
+    }
+  }
+  set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+  puts "notch port buffers padded: [llength $padded]"
+  return [llength $padded]
+}
+
 # Worst setup and hold slack of each scene, as "setup_SCENE_ps" lines
 proc scene_slacks {} {
   set lines {}
