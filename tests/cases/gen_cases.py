@@ -4,6 +4,7 @@
 import argparse
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -48,6 +49,10 @@ WRAPPED_RUNS = {"periodic"}
 
 # HEADS with no column head in tiles 4 and 3, so that the testbench plays column 3's head
 HEADS_OUTSIDE_COLUMN3 = cluster.HEADS_RESET & ~(1 << (8 + 4))
+
+# HEADS with row 0 (tiles 0 to 3) or column 2 (tiles 2 and 5) headed by the testbench
+HEADS_OUTSIDE_ROW0 = 0xF080
+HEADS_OUTSIDE_COLUMN2 = 0xD081
 
 
 def bits(value):
@@ -443,6 +448,26 @@ def case_zero_x():
     return problem, "program with SWEEP ZERO_X between INIT and its REDUCEs"
 
 
+def exit_hold_problem(seed, heads):
+    """A problem that converges within MAX_ITERATIONS, cut off by MAXITER 1."""
+    rng = random.Random(seed)
+    problem = Problem(coefficients=regular_operator(rng, 1.3, shared=True), rhs=random_vector(rng, -1.0, 1.0),
+                      x0=random_vector(rng, -0.2, 0.2), tol2=bits(1e-8), maxiter=1, heads=heads)
+    if solve(replace(problem, maxiter=MAX_ITERATIONS)).state != cluster.STATE_CONVERGED:
+        raise ValueError(f"the problem of HEADS {heads:#06x} does not converge in {MAX_ITERATIONS} iterations")
+    return problem
+
+
+def case_exit_hold_row0():
+    problem = exit_hold_problem(116, HEADS_OUTSIDE_ROW0)
+    return problem, "MAXITER 1 on a convergent problem, row 0's head outside the cluster"
+
+
+def case_exit_hold_col2():
+    problem = exit_hold_problem(117, HEADS_OUTSIDE_COLUMN2)
+    return problem, "MAXITER 1 on a convergent problem, column 2's head outside the cluster"
+
+
 CASES = {
     "workload": case_workload,
     "zero_rhs": case_zero_rhs,
@@ -461,6 +486,8 @@ CASES = {
     "rho_sign": case_rho_sign,
     "fma_cancel": case_fma_cancel,
     "infinity": case_infinity,
+    "exit_hold_row0": case_exit_hold_row0,
+    "exit_hold_col2": case_exit_hold_col2,
 }
 
 
@@ -485,6 +512,8 @@ def outcome_checks(name, result):
         "rho_sign": (cluster.STATE_CONVERGED, lambda n: 4 <= n <= MAX_ITERATIONS),
         "fma_cancel": (cluster.STATE_CONVERGED, lambda n: n == 0),
         "infinity": (cluster.STATE_ERROR, lambda n: n == 0),
+        "exit_hold_row0": (cluster.STATE_LIMIT, lambda n: n == 1),
+        "exit_hold_col2": (cluster.STATE_LIMIT, lambda n: n == 1),
     }
     state, iterations_fit = expected[name]
     problems = []
@@ -605,9 +634,6 @@ def load_beats(problem):
 
 
 def ring_writes(problem):
-    for ring in cluster.ROW_RINGS:
-        if cluster.ring_heads(problem.heads, ring, 0) is None:
-            raise ValueError(f"HEADS {problem.heads:#06x} has no head in row {ring}; the bench plays column heads only")
     writes = []
     if problem.tol2 != cluster.TOL2_RESET:
         writes.append((REG_TOL2, problem.tol2))
