@@ -77,12 +77,17 @@ module bcg_cluster_tb;
   localparam logic [5:0] PAST_END_ENTRY = 6'd30;
   localparam logic [31:0] HALT = 32'h0;
   localparam logic [31:0] JUMP_TO_HALT = 32'h40000011;
+  localparam int EXIT_HOLD_CYCLES = 3000;
+  localparam int EXIT_HOLD_START_AT_CYCLES = 1000;
+  localparam int EXIT_HOLD_MARGIN_CYCLES = 300;
+  localparam string EXIT_HOLD_CASES = "exit_hold_row0,exit_hold_col2";
 
   // Run settings
   string test_name = "";
   string case_name = "";
   string case_folder = "tests/cases";
   string case_list = "";
+  string hold_list = "";
   int seed = DEFAULT_SEED;
   real core_period_ns = CORE_PERIOD_NS;
   real watchdog_ns = 0.0;
@@ -105,6 +110,8 @@ module bcg_cluster_tb;
   logic ring_active = 1'b1;
   logic [CHAIN_RINGS-1:0] chain_head_mode = '0;
   int rows_done;
+  int row_head_allreduces = 0;
+  int chain_hold_token [CHAIN_RINGS] = '{default: -1};
 
   // Clocks, resets, test inputs
   logic clk = 1'b0;
@@ -141,6 +148,7 @@ module bcg_cluster_tb;
   logic chain_in_ready [CHAIN_RINGS];
   int chain_out_count [CHAIN_RINGS];
   int chain_in_count [CHAIN_RINGS];
+  logic chain_holding [CHAIN_RINGS];
 
   // Streams and ring
   logic [127:0] s_axis_tdata;
@@ -468,7 +476,9 @@ module bcg_cluster_tb;
       .return_jitter(chain_return_jitter),
       .ready_gap_percent(chain_gap_percent),
       .head_mode(chain_head_mode[ring]),
-      .rows_done(rows_done),
+      .open_allreduces(ring < RING_COL0 ? row_head_allreduces : rows_done),
+      .hold_token(chain_hold_token[ring]),
+      .hold_cycles(EXIT_HOLD_CYCLES),
       .out_data(chain_out_data[ring]),
       .out_valid(chain_out_valid[ring]),
       .out_ready(chain_out_ready[ring]),
@@ -476,7 +486,8 @@ module bcg_cluster_tb;
       .in_valid(chain_in_valid[ring]),
       .in_ready(chain_in_ready[ring]),
       .out_count(chain_out_count[ring]),
-      .in_count(chain_in_count[ring])
+      .in_count(chain_in_count[ring]),
+      .holding(chain_holding[ring])
     );
   end
 
@@ -872,7 +883,9 @@ module bcg_cluster_tb;
   endtask
 
   // Every setting is written, so that one case's settings never reach the next. MISSING follows the bench's
-  // halo ends, and the bench plays the head of every column that HEADS gives no head in the cluster.
+  // halo ends, and the bench plays the head of every ring that HEADS gives no head in the cluster. A row head
+  // of the bench starts each of the case's allreduces once the one before is absorbed, and a column head once
+  // both rows have finished theirs.
   task automatic configure_case();
     logic [31:0] heads;
     for (int i = 0; i < case_summary[SUMMARY_RING_WRITES]; i++) begin
@@ -895,10 +908,9 @@ module bcg_cluster_tb;
         ends[0] = heads[COLUMN_HEAD_LSB + TILES - 1 - (ring - RING_COL0)];
         ends[1] = heads[COLUMN_HEAD_LSB + ring - RING_COL0];
       end
-      if (ring < RING_COL0 && !ends[0]) fail($sformatf("case %s: HEADS %h leaves row %0d without a head", case_name,
-                                                       heads, ring));
-      chain_head_mode[ring] = ring >= RING_COL0 && ends == 2'b00;
+      chain_head_mode[ring] = ends == 2'b00;
     end
+    row_head_allreduces = case_sum_count;
   endtask
 
   function automatic logic [31:0] case_setting(input logic [7:0] address, input logic [31:0] otherwise);
@@ -1600,20 +1612,172 @@ module bcg_cluster_tb;
     unload_and_compare("load and unload after shift", 1'b0);
   endtask
 
-  // Several cases one after the other, each loaded, set and checked on its own
-  task automatic test_cases();
-    string names [$];
-    string name;
+  // A chain token held at an exit port is still in flight
+  int exit_hold_ring = -1;
+  int exit_tready_cycles = 0;
+  int exit_valid_gaps = 0;
+  longint exit_tready_first = -1;
+
+  always @(negedge clk) begin
+    if (exit_hold_ring >= 0 && chain_holding[exit_hold_ring]) begin
+      if (s_axis_tready !== 1'b0) begin
+        if (exit_tready_cycles == 0) exit_tready_first = core_cycle;
+        exit_tready_cycles++;
+      end
+      if (chain_out_valid[exit_hold_ring] !== 1'b1) exit_valid_gaps++;
+    end
+  end
+
+  function automatic string chain_port(input int ring);
+    return (ring < RING_COL0) ? $sformatf("row%0d_out", ring) : $sformatf("col%0d_out", ring - RING_COL0);
+  endfunction
+
+  // The last broadcast token is refused for EXIT_HOLD_CYCLES at the exit port of the one ring that the bench
+  // heads. STATUS stays busy, s_axis_tready low and a START is refused throughout, and the solve then ends as
+  // the case says.
+  task automatic exit_hold_solve(input string name);
+    int ring;
+    int headed;
     bit ok;
+    bit start_done;
+    logic [31:0] status;
+    logic [31:0] answer;
+    logic [31:0] outcome;
+    longint start;
+    longint hold_from;
+    int reads;
+    int wrong_reads;
+    string what;
+
+    case_name = name;
+    what = {"case ", name};
+    prepare_case(ok);
+    if (!ok) return;
+    extend_watchdog(EXIT_HOLD_CYCLES);
+    chain_head_mode = '0;
+    power_up();
+    load_case();
+    configure_case();
+    ring = -1;
+    headed = 0;
+    for (int candidate = 0; candidate < CHAIN_RINGS; candidate++) begin
+      if (chain_head_mode[candidate]) begin
+        ring = candidate;
+        headed++;
+      end
+    end
+    if (headed != 1) begin
+      fail($sformatf("%s: HEADS leaves %0d rings to the bench, not one", what, headed));
+      return;
+    end
+    chain_hold_token[ring] = TOKENS_PER_ALLREDUCE * case_sum_count - 1;
+    exit_tready_cycles = 0;
+    exit_valid_gaps = 0;
+    exit_hold_ring = ring;
+    start_solve();
+
+    start = core_cycle;
+    while (!chain_holding[ring] && core_cycle - start < solve_budget()) core_step();
+    if (!chain_holding[ring]) begin
+      fail($sformatf("%s: the last broadcast token never reached %s (%0d tokens left it)", what, chain_port(ring),
+                     chain_out_count[ring]));
+      chain_hold_token[ring] = -1;
+      exit_hold_ring = -1;
+      return;
+    end
+    hold_from = core_cycle - 1;
+    note($sformatf("%s: %s holds token %0d from cycle %0d", what, chain_port(ring), chain_hold_token[ring],
+                   hold_from));
+
+    // STATUS while the token waits, a START, then STATUS again
+    reads = 0;
+    wrong_reads = 0;
+    start_done = 1'b0;
+    while (core_cycle < hold_from + EXIT_HOLD_CYCLES - EXIT_HOLD_MARGIN_CYCLES) begin
+      if (!start_done && core_cycle >= hold_from + EXIT_HOLD_START_AT_CYCLES) begin
+        u_ring.write(REG_CTRL, CTRL_START, answer);
+        if (answer != ANSWER_ACCEPTED) fail($sformatf("%s: START during the hold answered %0d", what, answer));
+        wait_write_outcome(outcome);
+        start_done = 1'b1;
+        note($sformatf("%s: START during the hold, WSTATUS %0d at %0d cycles into it", what, outcome,
+                       core_cycle - hold_from));
+        if (outcome != WRITE_REFUSED) begin
+          fail($sformatf("%s: START with the token still in %s read WSTATUS %0d, not refused", what,
+                         chain_port(ring), outcome));
+          break;
+        end
+      end
+      u_ring.read(REG_STATUS, status);
+      reads++;
+      if (chain_holding[ring] && status[2:0] != STATE_BUSY) begin
+        if (wrong_reads == 0) begin
+          fail($sformatf("%s: STATUS %h at %0d cycles into the hold, with the token still in %s", what, status,
+                         core_cycle - hold_from, chain_port(ring)));
+        end
+        wrong_reads++;
+      end
+    end
+    note($sformatf("%s: %0d STATUS reads during the hold, %0d of them not busy", what, reads, wrong_reads));
+    if (wrong_reads > 0) fail($sformatf("%s: %0d of %0d STATUS reads during the hold not busy", what, wrong_reads,
+                                        reads));
+    if (!start_done) fail($sformatf("%s: no START was tried during the hold", what));
+    if (!chain_holding[ring]) fail($sformatf("%s: the hold ended early, at %0d cycles", what, core_cycle - hold_from));
+    if (exit_tready_cycles > 0) begin
+      fail($sformatf("%s: s_axis_tready high in %0d cycles of the hold, first at %0d cycles into it", what,
+                     exit_tready_cycles, exit_tready_first - hold_from));
+    end
+    if (exit_valid_gaps > 0) fail($sformatf("%s: %s valid fell in %0d cycles of the hold", what, chain_port(ring),
+                                            exit_valid_gaps));
+
+    // A START taken during the hold began another solve, whose ending no case gives. The bench stops heading
+    // rings, so that no token of its own waits at the cluster's ports through the next reset.
+    if (start_done && outcome != WRITE_REFUSED) begin
+      chain_hold_token[ring] = -1;
+      chain_head_mode = '0;
+      exit_hold_ring = -1;
+      return;
+    end
+
+    wait_final(status, solve_budget());
+    if (chain_out_count[ring] <= chain_hold_token[ring]) begin
+      fail($sformatf("%s: STATUS final (%h) before the held token left %s", what, status, chain_port(ring)));
+    end
+    chain_hold_token[ring] = -1;
+    exit_hold_ring = -1;
+    check_final(status, what);
+    check_sums(what);
+    for (int i = 0; i < UNLOAD_BEATS; i++) expected_x[i] = case_x[i];
+    unload_and_compare(what, 1'b1);
+  endtask
+
+  task automatic split_list(input string list, output string names [$]);
+    string name;
+    names.delete();
     name = "";
-    for (int i = 0; i <= case_list.len(); i++) begin
-      if (i == case_list.len() || case_list[i] == ",") begin
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
         if (name != "") names.push_back(name);
         name = "";
       end else begin
-        name = {name, string'(case_list[i])};
+        name = {name, string'(list[i])};
       end
     end
+  endtask
+
+  task automatic test_exit_hold();
+    string holds [$];
+    split_list(hold_list, holds);
+    foreach (holds[i]) exit_hold_solve(holds[i]);
+  endtask
+
+  // Several cases one after the other, each loaded, set and checked on its own, then the cases of +holds
+  // with their last broadcast token held
+  task automatic test_cases();
+    string names [$];
+    string holds [$];
+    bit ok;
+    split_list(case_list, names);
+    split_list(hold_list, holds);
     if (names.size() == 0) begin
       fail("run cases needs +cases=NAME,NAME,...");
       return;
@@ -1624,6 +1788,7 @@ module bcg_cluster_tb;
       prepare_case(ok);
       if (ok) solve_and_check({"case ", case_name});
     end
+    foreach (holds[i]) exit_hold_solve(holds[i]);
   endtask
 
   initial begin : main
@@ -1631,6 +1796,8 @@ module bcg_cluster_tb;
     if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
     if (!$value$plusargs("case_folder=%s", case_folder)) case_folder = "tests/cases";
     if (!$value$plusargs("cases=%s", case_list)) case_list = "";
+    if (!$value$plusargs("holds=%s", hold_list)) hold_list = "";
+    if (test_name == "exit_hold" && hold_list == "") hold_list = EXIT_HOLD_CASES;
     if (!$value$plusargs("seed=%d", seed)) seed = DEFAULT_SEED;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = CORE_PERIOD_NS;
     configure_run();
@@ -1644,6 +1811,7 @@ module bcg_cluster_tb;
       "reset_ring": test_reset_ring();
       "shift": test_shift();
       "cases": test_cases();
+      "exit_hold": test_exit_hold();
       default: fail($sformatf("no run named '%s'", test_name));
     endcase
     finish_bench();

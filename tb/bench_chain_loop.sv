@@ -1,6 +1,6 @@
 // Closes one row or column chain of the cluster through the bench, as the chip does.
 // In head mode the bench plays the chip's head of this ring: it starts each allreduce's reduce lap with a
-// local -0 once the rows have finished theirs, turns the returning sum into the broadcast and absorbs it.
+// local -0 once open_allreduces allows it, turns the returning sum into the broadcast and absorbs it.
 module bench_chain_loop (
   input  logic        clk,
   input  longint      cycle,
@@ -15,7 +15,9 @@ module bench_chain_loop (
   input  int          return_jitter,
   input  int          ready_gap_percent,
   input  logic        head_mode,
-  input  int          rows_done,
+  input  int          open_allreduces,
+  input  int          hold_token,
+  input  int          hold_cycles,
   input  logic [31:0] out_data,
   input  logic        out_valid,
   output logic        out_ready,
@@ -23,7 +25,8 @@ module bench_chain_loop (
   output logic        in_valid,
   input  logic        in_ready,
   output int          out_count,
-  output int          in_count
+  output int          in_count,
+  output logic        holding
 );
 
   timeunit 1ns;
@@ -36,7 +39,7 @@ module bench_chain_loop (
   localparam logic [31:0] HEAD_LOCAL_VALUE = 32'h80000000;
 
   typedef enum logic [2:0] {
-    HEAD_WAIT_ROWS,
+    HEAD_WAIT_OPEN,
     HEAD_REDUCE_OFFERED,
     HEAD_WAIT_SUM,
     HEAD_BROADCAST_OFFERED,
@@ -50,10 +53,11 @@ module bench_chain_loop (
   bit seeded = 1'b0;
   bit offering_stray = 1'b0;
   bit presenting = 1'b0;
-  head_phase_t head_phase = HEAD_WAIT_ROWS;
+  head_phase_t head_phase = HEAD_WAIT_OPEN;
   int head_started = 0;
-  longint rows_seen_cycle = -1;
+  longint opened_cycle = -1;
   logic [31:0] head_total = '0;
+  longint hold_start = -1;
 
   // Port handshakes by edge number, read by the bench's figures and checks
   longint out_cycle [MAX_TOKENS];
@@ -67,6 +71,7 @@ module bench_chain_loop (
     in_valid = 1'b0;
     out_count = 0;
     in_count = 0;
+    holding = 1'b0;
   end
 
   function automatic int draw(input int limit);
@@ -77,10 +82,19 @@ module bench_chain_loop (
   task automatic clear_log();
     out_count = 0;
     in_count = 0;
-    head_phase = HEAD_WAIT_ROWS;
+    head_phase = HEAD_WAIT_OPEN;
     head_started = 0;
-    rows_seen_cycle = -1;
+    opened_cycle = -1;
+    hold_start = -1;
+    holding = 1'b0;
   endtask
+
+  // Token hold_token of the output port is refused for hold_cycles from the cycle in which it first shows
+  // valid. Ready is already low while the token is on its way, which the cluster cannot tell apart.
+  function automatic bit hold_in_force();
+    if (hold_token < 0 || out_count != hold_token) return 1'b0;
+    return hold_start < 0 || cycle < hold_start + longint'(hold_cycles);
+  endfunction
 
   always begin
     @(posedge clk);
@@ -97,8 +111,9 @@ module bench_chain_loop (
       token_due.delete();
       last_due = cycle;
       presenting = 1'b0;
-      head_phase = HEAD_WAIT_ROWS;
-      rows_seen_cycle = -1;
+      head_phase = HEAD_WAIT_OPEN;
+      opened_cycle = -1;
+      holding = 1'b0;
       out_ready = active && rst_n;
       offering_stray = active && stray_enable && outputs_idle;
       in_valid = offering_stray;
@@ -106,10 +121,12 @@ module bench_chain_loop (
     end else begin
       offering_stray = 1'b0;
       out_ready = draw(PERCENT - 1) >= ready_gap_percent;
+      if (hold_in_force()) out_ready = 1'b0;
+      holding = hold_in_force() && hold_start >= 0;
       if (head_mode) begin
-        if (head_phase == HEAD_WAIT_ROWS && head_started < rows_done) begin
-          if (rows_seen_cycle < 0) rows_seen_cycle = cycle;
-          if (cycle >= rows_seen_cycle + longint'(HEAD_START_CYCLES)) begin
+        if (head_phase == HEAD_WAIT_OPEN && head_started < open_allreduces) begin
+          if (opened_cycle < 0) opened_cycle = cycle;
+          if (cycle >= opened_cycle + longint'(HEAD_START_CYCLES)) begin
             head_phase = HEAD_REDUCE_OFFERED;
             presenting = 1'b1;
             in_data = HEAD_LOCAL_VALUE;
@@ -134,6 +151,10 @@ module bench_chain_loop (
                      in_ready));
     end
     if (active && !reset_span) begin
+      if (out_valid && hold_start < 0 && hold_in_force()) begin
+        hold_start = cycle;
+        holding = 1'b1;
+      end
       if (out_valid && out_ready) begin
         if (out_count < MAX_TOKENS) begin
           out_cycle[out_count] = cycle + 1;
@@ -153,9 +174,9 @@ module bench_chain_loop (
           if (out_data !== head_total) begin
             fail($sformatf("chain %0d: broadcast %h came back as %h", stream, head_total, out_data));
           end
-          head_phase = HEAD_WAIT_ROWS;
+          head_phase = HEAD_WAIT_OPEN;
           head_started++;
-          rows_seen_cycle = -1;
+          opened_cycle = -1;
         end else begin
           fail($sformatf("chain %0d: token %h reached the bench's head out of turn", stream, out_data));
         end
