@@ -72,7 +72,7 @@
       "+test=reset_ring",
       "+test=shift +seed=6",
       "+test=periodic +seed=7",
-      "+test=cases +cases=signed_zero,cancel,tol_infinite,zero_x,rho_sign,fma_cancel,infinity +seed=8"
+      "+test=cases +cases=signed_zero,cancel,tol_infinite,zero_x,rho_sign,fma_cancel,infinity +holds=exit_hold_row0,exit_hold_col2 +seed=8"
     ]
   },
   "spec": "doc/specification.rst",
