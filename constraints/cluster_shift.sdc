@@ -20,14 +20,7 @@ source constraints/cluster_common.sdc
 
 # Every port against its own phase clock
 source /opt/signoff/sdc.tcl
-# Phase 0 counts from one of the top's link registers, not from the mean
-# arrival over scan_clk0. In the test modes that mean takes in the ring
-# domain's registers, which the clock reaches through the ring branch's delay
-# cells, sharing almost no path with the ports' registers. In release 1.4's
-# first run it picked one at FF, and the flat check read the outputs' hold
-# 22 ps short (R35). This register is the one that the functional mode's
-# mean picked in that run at every corner.
-set phase0 [list -clock scan_clk0 -reference_pin [get_pins {g_halo[6].g_side[3].g_inner.u_link.out_data[9]$_DFF_P_/CLK}]]
+set phase0 [at_mean_arrival scan_clk0]
 # at_mean_arrival propagated the clocks once the tree is built; so do we
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
