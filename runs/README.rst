@@ -540,6 +540,42 @@ Every run that decided something has a record here. Figures are the flow's own r
      - 0
      - 0 (deck)
      - not a release
+   * - REL7
+     - both
+     - release 1.4, third run at 7e8e905: make signoff passed all 17 steps; cluster open on macros alone
+     - +42.8 (top), +63.1 (tile)
+     - 0
+     - +9.1 (top), +7.8 (tile), +7.8 (flat)
+     - 0
+     - 0 (deck)
+     - tile 25,080 and top 27,991 cells
+   * - REL8
+     - tile
+     - release 1.5, first run at 890c399: both detailed routes of the tile ended with markers at the notch port buffers
+     - +53.0 (route stage)
+     - 0
+     - +8.0 (route stage)
+     - 0
+     - 100 (router)
+     - 64.32% over the L after route
+   * - REL8
+     - both
+     - release 1.5, second run at e044765 (padding beside the notch port buffers): cluster failed sign-off's constraint check in shift mode
+     - +57.0 (tile sign-off)
+     - 0
+     - +7.9 (tile sign-off)
+     - 0
+     - 0 (deck)
+     - not a release
+   * - REL8
+     - both
+     - release 1.5, third run at e59cb09: tile PASS, cluster open on macros alone; the flat check and the hand-off's views miss hold in the layout tool's timer
+     - +53.8 (top), +57.0 (tile)
+     - 0
+     - +9.1 (top), +7.9 (tile); flat +7.9 at FF, -16.4 at SS in the test modes
+     - 0
+     - 0 (deck)
+     - tile 25,084 and top 27,462 cells
 
 Records
 -------
