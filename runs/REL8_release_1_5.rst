@@ -147,4 +147,24 @@ every port group::
 
     tile_model_vs_flat: PASS, 192 group checks in 3 sessions, 0 groups outside 5 ps and listed
 
-Not rerun on this release: ``make crosstalk`` and ``make reports-skew``.
+``make reports-skew`` ran in the same build and missed its aim as before:
+five tiles' skew to the top's link registers moves by more than 10 ps from
+SS to FF::
+
+    SKEW u_tile6 slow tile 762.7 top 756.6 skew 6.1 registers 1447 655
+    SKEW u_tile6 fast tile 433.9 top 444.9 skew -11.0 registers 1447 655
+    tile_skew: FAIL, ... moved by more than 10 ps from SS to FF: u_tile1, u_tile4, u_tile5, u_tile6, u_tile7
+
+``make crosstalk`` also ran in the same build. Its tile and cluster
+sessions and four of its six flat sessions ended, and the bound misses as in
+release 1.3, wider at the top. The flat capture sessions had not ended when
+this record was written::
+
+    crosstalk_bound: PASS, tile func slow: setup -50.6 ps, 132 failing endpoints, ... setup -32.4 ps (register to register -32.4 ps) with the same coupling on both sides
+    crosstalk_bound: PASS, cluster func slow: setup -178.4 ps, 118 failing endpoints, ... setup -117.1 ps (register to register -117.1 ps) with the same coupling on both
+    crosstalk_bound: PASS, cluster shift fast: hold -70.3 ps, 1890 failing endpoints, ... hold -7.0 ps (register to register -7.0 ps) with the same coupling on both sides
+    crosstalk_bound: PASS, flat func slow: setup -234.1 ps, 1326 failing endpoints, register to register -165.3 ps (1196 failing)
+    crosstalk_bound: PASS, flat func fast: hold -83.4 ps, 11820 failing endpoints, register to register -83.4 ps (10187 failing)
+
+(The script's PASS means that it ran and read every session. The bound
+itself is the figure.)

@@ -15,8 +15,8 @@ Every figure below comes from release 1.5, commit `e59cb09`, built from a clean 
 | flat timing across the hierarchy | slack >= 0 | setup +40.8 ps at SS; hold +7.9 ps at FF in every mode, -16.4 ps at SS in shift and capture (missed, below); hold at every SRAM pin +39.7 ps; no clock at the 56 SRAM clock pins in shift |
 | tile's timing model against the flat check at its pins | none (aim within 5 ps) | 32 of 32 port groups within 5 ps at SS and FF (`make reports`) |
 | SRAM clock lead over the tile's registers | 60 ps at FF to 170 ps at SS, 5 ps inside each | 71.6 ps at FF to 163.2 ps at SS in the flat check |
-| each tile's clock skew to the top's link registers, SS to FF | none (aim: moves at most 10 ps) | moved 4.4 to 19.3 ps in release 1.3 (R30); not measured on 1.5; missed |
-| crosstalk bound (coupling doubled late, removed early) | none (aim slack >= 0) | missed on releases 1.2 and 1.3 (R29, R34); not measured on 1.5 |
+| each tile's clock skew to the top's link registers, SS to FF | none (aim: moves at most 10 ps) | moves 0.9 to 17.1 ps; five tiles over 10 ps (`make reports-skew`); missed |
+| crosstalk bound (coupling doubled late, removed early) | none (aim slack >= 0) | setup at SS: tile -50.6 ps, cluster -178.4, flat -234.1; hold at FF: tile -40.3, cluster -70.3, flat -83.4 (`make crosstalk`, flat capture mode not finished); missed |
 | repair and hold buffers | top at most 14,000, tile fewer than 5,748 | top 9,217, tile 4,582 (`make reports`) |
 | issue cycles of one iteration, two lanes | at most 768 | 768, checked by the testbench |
 | reduction hop through a tile | at most 6 cycles | 5 |
@@ -53,8 +53,8 @@ Open in the project's own checks (sign-off's pending list takes only its own che
 
 Missed aims and weak points:
 
-- The crosstalk bound misses at both levels and flat (R29, measured on releases 1.2 and 1.3): with the coupling doubled for late and removed for early arrivals, setup misses at SS and hold at FF by tens of picoseconds, mostly on the clock trees and on long data nets of small drivers. The top's setup bound falls on the broadcast trees from the scalar and stream units into tiles 3 to 5; double spacing on those nets would clear them by the bound's own estimate, and was not built (R34).
-- Five tiles' clock skew to the top's link registers moved by 12 to 19 ps from SS to FF in release 1.3 (R30): the branches balanced on placement estimates move apart on the routed wires. An ECO trim of the group roots on extracted wires brought every estimated move under 5.3 ps in a trial, at 369 more hold cells, and was not merged (R33).
+- The crosstalk bound misses at both levels and flat (R29): with the coupling doubled for late and removed for early arrivals, setup misses at SS and hold at FF by tens of picoseconds, mostly on the clock trees and on long data nets of small drivers. With the same coupling on both sides of a check, release 1.5 still misses setup by 32.4 ps in the tile and 117.1 ps at the top, and hold by 15.2 ps in the tile and 7.0 ps at the top. The top's setup bound falls on the broadcast trees from the scalar and stream units into tiles 3 to 5; double spacing on those nets would clear them by the bound's own estimate, and was not built (R34).
+- Five tiles' clock skew to the top's link registers moves by 10.9 to 17.1 ps from SS to FF (tiles 1, 4, 5, 6 and 7; R30 for the cause): the branches balanced on placement estimates move apart on the routed wires. An ECO trim of the group roots on extracted wires brought every estimated move under 5.3 ps in a trial, at 369 more hold cells, and was not merged (R33).
 - The flat check's joint-input timing slowed the FMA paths in four tile instances only; why those four was not found (R26).
 - The load and scalar broadcasts and the unload and status returns keep repair's buffers (a buffer every 63 um against a derived optimum of 137 to 190 um on the upper layers); planned trunks were not built (R25).
 - The layout tool's timer loads each cell input with the top of its capacitance range, sign-off's timer with the bottom (REL4). The stages time SS and FF only; sign-off judges every corner.
