@@ -87,6 +87,13 @@ read_sdc $model_sdc
 set tile_lef $::env(TILE_LEF)
 set spef $view_dir/bcg_cluster_$corner.spef
 extract_wires $spef $tile_lef
+# The port budgets count from the mean clock arrival, which the constraints
+# measure when they are read: read them again on the extracted wires, as
+# sign-off and the ECO and final stages do. Read before the extraction
+# alone, the cluster's budgets at FF counted from a register picked on
+# unextracted wires, and the views' hold check read 156 outputs short by up
+# to 6.98 ps that read +8.72 ps once the constraints were read again (REL8).
+read_sdc $model_sdc
 report_checks -path_delay min_max -format end -group_path_count 3
 # The session's checks judge the model's own constraints at this corner,
 # now: the test modes' constraints, read below only to be written out, are
