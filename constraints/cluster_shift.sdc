@@ -8,8 +8,12 @@ create_clock -name scan_clk3 -period 5000 -waveform {1500 4000} [get_ports scan_
 set_clock_uncertainty -setup 30 [get_clocks scan_clk*]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk*]
 
+# The ring domain's own clock behind its multiplexer, once the tree is built
+source constraints/cluster_ring_test_clock.sdc
+
 # Test mode: each clock-entry multiplexer passes its group's scan clock, so it
-# carries one clock and needs no generated clock
+# carries one clock and needs no generated clock to be timed (the ring
+# domain's has one, above, for its ports' budgets alone)
 set_case_analysis 1 [get_ports test_mode]
 # Scan enable is held high through the whole shift
 set_case_analysis 1 [get_ports scan_en]
@@ -42,12 +46,25 @@ set string_inputs [get_ports $string_names]
 set_input_delay {*}$phase3 -max 2000 $string_inputs
 set_input_delay {*}$phase3 -min 0 $string_inputs
 
+# The register ring's ports count from the ring domain's mean once it has its
+# own clock, as they count from ring_clk's in the functional mode
+set ring_inputs [get_ports {ring_in_* ring_rst_n}]
+set ring_outputs [get_ports ring_out_*]
+set ring_phase $phase0
+if {[llength [get_clocks -quiet scan_clk0_ring]]} {
+  set ring_phase [at_mean_arrival scan_clk0_ring]
+}
+set_input_delay {*}$ring_phase -max 2000 $ring_inputs
+set_input_delay {*}$ring_phase -min 0 $ring_inputs
+set_output_delay {*}$ring_phase -max 2000 $ring_outputs
+set_output_delay {*}$ring_phase -min 0 $ring_outputs
 # All else on phase 0: the top's chains and ports, and the strings leaving tile 0
-set phase0_inputs [delete_from_list [all_inputs] [concat $string_inputs [get_ports {clk ring_clk scan_clk* test_mode scan_en}]]]
+set phase0_inputs [delete_from_list [all_inputs] [concat $string_inputs $ring_inputs [get_ports {clk ring_clk scan_clk* test_mode scan_en}]]]
 set_input_delay {*}$phase0 -max 2000 $phase0_inputs
 set_input_delay {*}$phase0 -min 0 $phase0_inputs
-set_output_delay {*}$phase0 -max 2000 [all_outputs]
-set_output_delay {*}$phase0 -min 0 [all_outputs]
+set phase0_outputs [delete_from_list [all_outputs] $ring_outputs]
+set_output_delay {*}$phase0 -max 2000 $phase0_outputs
+set_output_delay {*}$phase0 -min 0 $phase0_outputs
 
 # Functional input pins of tiles: all but their clock, test and scan pins
 proc tile_data_pins {tiles} {
@@ -74,7 +91,7 @@ set later_phases {scan_clk1 {u_tile2 u_tile3} scan_clk2 {u_tile4 u_tile5} scan_c
 dict for {clock tiles} $later_phases {
   set data_pins [tile_data_pins $tiles]
   # Phase 0 into a later phase's tile: D pins only, which shift never captures
-  set_false_path -hold -from [get_clocks scan_clk0] -through $data_pins -to [get_clocks $clock]
+  set_false_path -hold -from [get_clocks [phase0_clocks]] -through $data_pins -to [get_clocks $clock]
   # Phase 0 into a later phase's tile: bounded as in functional mode
-  set_max_delay 1111 -ignore_clock_latency -from [get_clocks scan_clk0] -through $data_pins -to [get_clocks $clock]
+  set_max_delay 1111 -ignore_clock_latency -from [get_clocks [phase0_clocks]] -through $data_pins -to [get_clocks $clock]
 }

@@ -352,10 +352,16 @@ hold::record summary $check [format %.3f [get_property [lindex $all_paths 0] sla
 
 # Hops between the scan phase groups
 if {$hold::mode eq "shift" && $hold::level ne "tile"} {
+  # The ring domain's clock, once the tree is built, is phase 0's too
   set scan_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+  set phase_of [dict create scan_clk0 0 scan_clk1 1 scan_clk2 2 scan_clk3 3]
+  if {[llength [get_clocks -quiet scan_clk0_ring]]} {
+    lappend scan_clocks scan_clk0_ring
+    dict set phase_of scan_clk0_ring 0
+  }
   foreach launch $scan_clocks {
     foreach capture $scan_clocks {
-      if {$launch eq $capture} {
+      if {[dict get $phase_of $launch] == [dict get $phase_of $capture]} {
         continue
       }
       set found [find_timing_paths -path_delay $check -from [get_clocks $launch] -to [get_clocks $capture] \
