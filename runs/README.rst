@@ -576,6 +576,15 @@ Every run that decided something has a record here. Figures are the flow's own r
      - 0
      - 0 (deck)
      - tile 25,084 and top 27,462 cells
+   * - REL9
+     - both
+     - release 1.6 at 0d8ca4e (the ring domain's test clock, the views' second constraint read): tile PASS, cluster open on macros alone; make signoff passed all 18 steps, make handoff and make reports passed
+     - +46.6 (top), +57.0 (tile)
+     - 0
+     - +9.1 (top), +7.9 (tile); flat +7.5 at FF, +18.4 at SS
+     - 0
+     - 0 (deck)
+     - tile 25,084 and top 27,700 cells
 
 Records
 -------

@@ -7,20 +7,20 @@ cluster,bench_power_from_ns,6018
 cluster,bench_power_to_ns,12007
 cluster,bench_shift_from_ns,607
 cluster,bench_shift_to_ns,2107
-cluster,cell_area_um2,3835.47
+cluster,cell_area_um2,3850.56
 cluster,core_area_um2,103658
 cluster,die_area_um2,103658
 cluster,excepted_endpoints,4783
 cluster,exceptions,18
-cluster,hold_slack_ns,0.00905
+cluster,hold_slack_ns,0.009096
 cluster,max_delays_ns,7.222
 cluster,period_ns,1.111
-cluster,power_mw,130.055
-cluster,setup_slack_ns,0.053799
+cluster,power_mw,130.064
+cluster,setup_slack_ns,0.046641
 cluster,synth_cells,17818
 cluster,timed_endpoints,56690
-cluster,wire_length_um,552646
-cluster-shift,power_mw,125.9
+cluster,wire_length_um,552015
+cluster-shift,power_mw,125.915
 tile,bench_allreduce_cycles,22
 tile,bench_hop_cycles,5
 tile,bench_issue_cycles,768
