@@ -4,13 +4,6 @@ the tree is built, not before it, and an error where no single cell takes
 both ring_clk and scan_clk0."""
 
 import os
-import shutil
-
-import pytest
-
-from conftest import ROOT
-
-LAYPNR = shutil.which("laypnr")
 
 # Two clock-entry multiplexers as synthesis maps them (OA222 with the test
 # mode and its inverse), each behind port buffers, and a register on each
@@ -76,15 +69,13 @@ report_checks -to [get_pins ring_register/D] -path_delay max -format full_clock_
 def session(run, folder, netlist, built):
     (folder / "top.v").write_text(netlist)
     (folder / "session.tcl").write_text(SESSION.format(netlist=folder / "top.v", built=built))
-    return run("laypnr", "-exit", "-no_init", "-no_splash", str(folder / "session.tcl"), timeout=300)
+    return run("tools/timer_session.sh", str(folder / "session.tcl"), timeout=400)
 
 
-def test_laypnr_is_installed():
-    assert LAYPNR, "the layout tool is not on PATH, so the ring clock cannot be tried"
+def test_cell_libraries_are_found():
     assert os.environ.get("FLOW_HOME"), "FLOW_HOME is not set, so the cell libraries cannot be found"
 
 
-@pytest.mark.skipif(not LAYPNR, reason="failed in test_laypnr_is_installed")
 def test_ring_clock_at_the_ring_multiplexer(run, tmp_path):
     result = session(run, tmp_path, MUXES, 1)
     assert result.code == 0, result.output
@@ -97,7 +88,6 @@ def test_ring_clock_at_the_ring_multiplexer(run, tmp_path):
     assert "scan_clk0_port_buffer3/Y" in report and "ring_mux/Y" in report
 
 
-@pytest.mark.skipif(not LAYPNR, reason="failed in test_laypnr_is_installed")
 def test_no_ring_clock_before_the_tree(run, tmp_path):
     result = session(run, tmp_path, MUXES, 0)
     assert result.code == 0, result.output
@@ -105,7 +95,6 @@ def test_no_ring_clock_before_the_tree(run, tmp_path):
     assert "PHASE0 scan_clk0\n" in result.output
 
 
-@pytest.mark.skipif(not LAYPNR, reason="failed in test_laypnr_is_installed")
 def test_no_ring_multiplexer_fails(run, tmp_path):
     result = session(run, tmp_path, NO_MUX, 1)
     assert "0 cells take both ring_clk and scan_clk0, not one" in result.output, result.output
