@@ -112,6 +112,30 @@ and 238 more cells. Setup at the top is 7.2 ps less than in release 1.5
 and above the release aim of +30 ps. Which repair step chose the SLVT
 cells was not traced.
 
-``make reports-skew`` and ``make crosstalk`` ran afterwards in the same
-build; their figures are in the README's table of targets where they ended
-before the record was written.
+``make reports-skew`` ran afterwards in the same build and missed its aim
+as before: four tiles' skew to the top's link registers moves by more than
+10 ps from SS to FF (1.5 to 19.2 ps over the eight)::
+
+    SKEW u_tile6 slow tile 764.2 top 753.1 skew 11.1 registers 1447 655
+    SKEW u_tile6 fast tile 434.0 top 442.1 skew -8.1 registers 1447 655
+    tile_skew: FAIL, ... moved by more than 10 ps from SS to FF: u_tile1, u_tile4, u_tile6, u_tile7
+
+``make crosstalk`` then ran in the same build. Its tile and cluster
+sessions and three of its six flat sessions ended; the flat shift session
+at FF and the flat capture sessions had not ended when this record was
+written. The bound misses as before::
+
+    crosstalk_bound: PASS, tile func slow: setup -50.6 ps, 132 failing endpoints, ... setup -32.4 ps (register to register -32.4 ps) with the same coupling on both sides
+    crosstalk_bound: PASS, cluster func slow: setup -154.6 ps, 80 failing endpoints, ... setup -87.0 ps (register to register -87.0 ps) with the same coupling on both sides
+    crosstalk_bound: PASS, cluster capture fast: hold -65.0 ps, 3696 failing endpoints, ... hold -10.0 ps (register to register -1.8 ps) with the same coupling on both sides
+    crosstalk_bound: PASS, flat func slow: setup -206.6 ps, 1298 failing endpoints, register to register -206.6 ps (1254 failing)
+    crosstalk_bound: PASS, flat func fast: hold -73.5 ps, 11109 failing endpoints, register to register -73.5 ps (9692 failing)
+
+(The script's PASS means that it ran and read every session. The bound
+itself is the figure.)
+
+Continuous integration ran ``.ci/run`` on a clean clone of ``de8ccb5``
+with an empty home folder: 14 of 14 steps passed in 19 minutes. A first
+attempt shared its folder with a stopped earlier attempt whose steps were
+still running, and two of its steps collided (the tile's unit tests and a
+sign-off run's output folder); it is not counted.
