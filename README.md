@@ -4,7 +4,7 @@ Malkoha-BCG is one cluster of a dataflow CFD and reservoir-simulation accelerato
 
 ![Cluster layout: the eight tiles as their L (grey), the SRAMs in the notches (magenta), flip-flops (red) and other cells (yellow) in the channels and borders](doc/layout.png)
 
-Every figure below comes from release 1.6, commit `0d8ca4e`, built from a clean checkout by one `make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record`, with `make handoff`, `make reports`, `make doc-picture`, `make reports-skew` and `make crosstalk` in the same build (REL9 in [runs/](runs/README.rst)), unless another run is named. **The tile is signed off** (`SIGNOFF PASS`). **The cluster is not signed off**: its sign-off is `SIGNOFF OPEN` with one open item, the macro check, which judges the SRAMs in the tiles' notches by the tiles' bounding boxes (a fault of the check, with `flow/check_floorplan.py` in its place); its other 28 checks pass. Every step of `make signoff`, the project's own checks among them, passes, and so do `make handoff` and `make reports`.
+Every figure below comes from release 1.6, commit `0d8ca4e`, built from a clean checkout by one `make -k -j2 signoff THREADS=8 SIGNOFF_RECORD=--record`, with `make handoff`, `make reports`, `make doc-picture`, `make reports-skew` and `make crosstalk` in the same build (REL9 in [runs/](runs/README.rst)), unless another run is named; later commits change only documents, records and the ring clock's test and its tool session. **The tile is signed off** (`SIGNOFF PASS`). **The cluster is not signed off**: its sign-off is `SIGNOFF OPEN` with one open item, the macro check, which judges the SRAMs in the tiles' notches by the tiles' bounding boxes (a fault of the check, with `flow/check_floorplan.py` in its place); its other 28 checks pass. Every step of `make signoff`, the project's own checks among them, passes, and so do `make handoff` and `make reports`.
 
 | target | limit | measured |
 |---|---|---|
