@@ -135,7 +135,9 @@ written. The bound misses as before::
 itself is the figure.)
 
 Continuous integration ran ``.ci/run`` on a clean clone of ``de8ccb5``
-with an empty home folder: 14 of 14 steps passed in 19 minutes. A first
+with an empty home folder: 14 of 14 steps passed in 19 minutes. After the
+ring clock's test moved its tool session into ``tools/``, a clean clone
+of ``fc4fbc1`` passed the same 14 steps in 19 minutes (104 script tests). A first
 attempt shared its folder with a stopped earlier attempt whose steps were
 still running, and two of its steps collided (the tile's unit tests and a
 sign-off run's output folder); it is not counted.
