@@ -120,19 +120,19 @@ as before: four tiles' skew to the top's link registers moves by more than
     SKEW u_tile6 fast tile 434.0 top 442.1 skew -8.1 registers 1447 655
     tile_skew: FAIL, ... moved by more than 10 ps from SS to FF: u_tile1, u_tile4, u_tile6, u_tile7
 
-``make crosstalk`` then ran in the same build. Its tile and cluster
-sessions and three of its six flat sessions ended; the flat shift session
-at FF and the flat capture sessions had not ended when this record was
-written. The bound misses as before::
+``make crosstalk`` then ran in the same build, all 18 sessions to the
+end (70 minutes), and the bound misses as before, in 12 of them::
 
     crosstalk_bound: PASS, tile func slow: setup -50.6 ps, 132 failing endpoints, ... setup -32.4 ps (register to register -32.4 ps) with the same coupling on both sides
     crosstalk_bound: PASS, cluster func slow: setup -154.6 ps, 80 failing endpoints, ... setup -87.0 ps (register to register -87.0 ps) with the same coupling on both sides
     crosstalk_bound: PASS, cluster capture fast: hold -65.0 ps, 3696 failing endpoints, ... hold -10.0 ps (register to register -1.8 ps) with the same coupling on both sides
     crosstalk_bound: PASS, flat func slow: setup -206.6 ps, 1298 failing endpoints, register to register -206.6 ps (1254 failing)
     crosstalk_bound: PASS, flat func fast: hold -73.5 ps, 11109 failing endpoints, register to register -73.5 ps (9692 failing)
+    crosstalk_bound: PASS, flat capture fast: hold -88.7 ps, 12192 failing endpoints, register to register -88.7 ps (10590 failing)
+    crosstalk_bound: FAIL, the bound misses in 12 of 18 sessions: tile func setup at slow -50.6 ps; ...
 
-(The script's PASS means that it ran and read every session. The bound
-itself is the figure.)
+(A session's PASS means that it ran and was read; the run's FAIL is the
+bound's miss.)
 
 Continuous integration ran ``.ci/run`` on a clean clone of ``de8ccb5``
 with an empty home folder: 14 of 14 steps passed in 19 minutes. After the

@@ -17,7 +17,7 @@ Every figure below comes from release 1.6, commit `0d8ca4e`, built from a clean 
 | tile's timing model against the flat check at its pins | none (aim within 5 ps) | 32 of 32 port groups within 5 ps at SS and FF (`make reports`) |
 | SRAM clock lead over the tile's registers | 60 ps at FF to 170 ps at SS, 5 ps inside each | 70.7 ps at FF to 163.5 ps at SS in the flat check |
 | each tile's clock skew to the top's link registers, SS to FF | none (aim: moves at most 10 ps) | moves 1.5 to 19.2 ps; four tiles over 10 ps (`make reports-skew`); missed |
-| crosstalk bound (coupling doubled late, removed early) | none (aim slack >= 0) | setup at SS: tile -50.6 ps, cluster -154.6, flat -206.6; hold at FF, worst mode: tile -40.3, cluster -65.0; flat -73.5 in functional mode (`make crosstalk`; flat shift at FF and flat capture not finished when recorded); missed |
+| crosstalk bound (coupling doubled late, removed early) | none (aim slack >= 0) | setup at SS: tile -50.6 ps, cluster -154.6, flat -206.6; hold at FF, worst mode: tile -40.3, cluster -65.0, flat -88.7 (`make crosstalk`, all 18 sessions); missed |
 | repair and hold buffers | top at most 14,000, tile fewer than 5,748 | top 9,459, tile 4,582 (`make reports`) |
 | issue cycles of one iteration, two lanes | at most 768 | 768, checked by the testbench |
 | reduction hop through a tile | at most 6 cycles | 5 |
