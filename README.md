@@ -52,6 +52,7 @@ Missed aims and weak points:
 - The crosstalk bound misses at both levels and flat (R29): with the coupling doubled for late and removed for early arrivals, setup misses at SS and hold at FF by tens of picoseconds, mostly on the clock trees and on long data nets of small drivers. With the same coupling on both sides of a check, release 1.6 still misses setup by 32.4 ps in the tile and 87.0 ps at the top, and hold by 15.2 ps in the tile and 10.0 ps at the top. On release 1.3 the top's setup bound fell on the broadcast trees from the scalar and stream units into tiles 3 to 5, which double spacing would clear by the bound's own estimate; that was not built (R34), and where the bound falls on release 1.6 was not traced.
 - Four tiles' clock skew to the top's link registers moves by 11.8 to 19.2 ps from SS to FF (tiles 1, 4, 6 and 7; R30 for the cause): the branches balanced on placement estimates move apart on the routed wires. An ECO trim of the group roots on extracted wires brought every estimated move under 5.3 ps in a trial, at 369 more hold cells, and was not merged (R33).
 - The layout tool's timer takes a port budget's reference register at its late arrival for a hold check, with common-path credit only for the part of its clock path that it shares with the launching register; sign-off's timer and OpenSTA read the same port against the reference's early arrival (REL8, REL9). The project's checks hold to the layout tool's reading, so a reference in another branch of the tree costs hold at the ports in those checks: the test modes' ring domain clock (`scan_clk0_ring`) keeps the references in the ports' own branches.
+- The top's SLVT share rose from 0.6% in release 1.5 to 2.5% (692 cells, 386 of them rebuffers), far inside the limit of 35%; which repair step chose them was not traced (REL9).
 - The flat check's joint-input timing slowed the FMA paths in four tile instances only; why those four was not found (R26).
 - The load and scalar broadcasts and the unload and status returns keep repair's buffers (a buffer every 63 um against a derived optimum of 137 to 190 um on the upper layers); planned trunks were not built (R25).
 - The layout tool's timer loads each cell input with the top of its capacitance range, sign-off's timer with the bottom (REL4). The stages time SS and FF only; sign-off judges every corner.
