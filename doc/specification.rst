@@ -207,7 +207,7 @@ Scalar unit
 
 The scalar unit sees every allreduce on the column-0 link between tiles 7 and 0, where exactly two tokens pass whatever the head placement, the second being the global sum. It keeps rho_old = alpha = omega = 1.0, a flag omega_zero, and an iteration count, all set at START. Any sum that is a NaN or an infinity stops the solve with ERROR. Otherwise:
 
-#. After INIT, if (b, b) is zero, it broadcasts ZERO: the tiles write x = 0 and the status is converged. For b = 0 this is the answer for any initial guess, since A x = 0 has only x = 0 for a nonsingular A. (b, b) is a flushed FP32 sum, so it is also zero when every \|b[k]\| of the mesh is below 2\ :sup:`-63`, and x = 0 is then not a solution. With b[k] between 1e-20 and 3e-20 at every point, for example, the solve ends converged after 0 iterations with x = +0, so the residual is b itself. Any FP32 solver that flushes denormals and tests (r, r) against TOL2 (b, b) stops there too, since (r, r) flushes as well. The host must scale such a system so that (b, b) is a normal number.
+#. After INIT, if (b, b) is zero, it broadcasts ZERO: the tiles write x = 0 and the status is converged. For b = 0 this is the answer for any initial guess, since A x = 0 has only x = 0 for a nonsingular A. (b, b) is a flushed FP32 sum, so it is also zero when every \|b[k]\| of the mesh is below 2\ :sup:`-63`, and x = 0 is then not a solution. With b[k] between 1e-20 and 3e-20 at every point, for example, the solve ends converged after 0 iterations with x = +0, so the residual is b itself. Any FP32 solver that flushes denormals and tests (r, r) against TOL2 (b, b) stops there too, since (r, r) flushes as well. The host must scale b so that TOL2 (b, b) is at least 2\ :sup:`-126` times the number of grid points of the mesh (2\ :sup:`-109` for 2,048 elements), since a square below 2\ :sup:`-126` flushes out of (r, r) and a bound below 2\ :sup:`-126` is +0.
 #. CHECK: rho is tested against ``mul(mul(tol2, r0r0), bb)`` as ``le(mul(rho, rho), bound)``. By the Cauchy-Schwarz inequality every converged residual passes, so this test can only add a confirming sweep, never stop a solve on its own. If it passes, or omega_zero is set, or rho is zero, the unit broadcasts CONFIRM and receives (r, r). (A zero rho passes the test anyway when TOL2 is not negative; the explicit rule keeps a negative or NaN TOL2 from reaching a division by zero.) The solve has converged if ``le(rr, mul(tol2, bb))``; otherwise a zero rho or omega_zero ends it with BREAKDOWN, and else it goes on.
 #. If the iteration count has reached MAXITER, the solve ends with LIMIT. Otherwise beta = ``mul(div(rho, rho_old), div(alpha, omega))`` is broadcast and the count rises.
 #. A zero (r0, v) ends the solve with BREAKDOWN; else alpha = ``div(rho, rv)`` is broadcast.
